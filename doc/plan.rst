@@ -14,15 +14,20 @@ Levels
    * - Level
      - Instances
      - Planned cells
+     - First estimate
      - Memories
    * - ``mirror_drive`` (top)
      - 1
+     - 6,500
      - 13,000
      - 8 x RM_IHPSG13_2P_1024x32_c2_bm_bist (field buffer)
    * - ``lane_quad`` (partition)
      - 4 (``u_quad0`` to ``u_quad3``)
+     - 9,700
      - 16,000
      - 2 x RM_IHPSG13_1P_1024x64_c2_bm_bist (calibration)
+
+The planned cells are the sizes of the first synthesis, rounded (Size gives the counts). The first estimates are those of the specification, made before any synthesis. The cell limit of each level is a ceiling at twice its planned size.
 
 The top holds the receiver, the field buffer, the field sequencer with its read engine and stitch-weight generator, the control unit (AHB-Lite slave, registers, calibration loader, arbiter and BIST sequencing) and the code retiming. The partition holds four lanes and their calibration memory. It is hardened once and placed four times. Instance k serves lanes and DAC channels 4 k to 4 k + 3.
 
@@ -250,6 +255,6 @@ The first synthesis of the full RTL, with the project's own script at the slow c
      - 6,480
      - 13,000
 
-``POLY_W`` is set to 20, the value that brings the partition nearest its planned size. Both levels stay at about 60% and 50% of the plan. The parameter cannot close that gap, because from 20 bits up the polynomial is already exact (see Lane arithmetic in the Interface specification) and synthesis removes the extra bits. No logic is added to reach the planned size.
+``POLY_W`` is set to 20. The first estimates of 16,000 and 13,000 cells were about 1.7 and 2 times what synthesis gives, and the parameter cannot close that gap, because the multipliers are full products at every setting and only the final sum and its rounding get wider. The term ``t2 = floor(c2 * x^2 * 2^F / 4096)`` truncates at every setting (F = ``POLY_W`` - 15 never reaches 12). From 20 bits up it is the only truncated term, and a floor below the final rounding cannot move the rounded code, so the code equals the exactly rounded value (Lane arithmetic in the Interface specification, and the reference model's self-test). Below 20 bits the c1 term truncates as well. The plan's sizes were corrected to the first synthesis (Levels). No logic is added to reach a size.
 
 The partition's outline follows from the 9,673 cells. The scan netlist has 138,192 um2 of standard cells, and the clock tree, timing repair and hold cells add 12% to that, measured on the first routed partition. The core width is set so that the result is 52% of the core area left after the two SRAMs and their 10 um halos. The outline is 1,048.32 x 820.26 um, narrower than the 1,390 um first cut, and the routed partition reaches 52.1%. The height is set by the two SRAMs (2 x 336.46 um) and the central band between their pin edges. The top keeps its planned outline, which leaves the east band about 655 um wide.

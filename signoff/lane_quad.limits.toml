@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+cells = 19400
 
 [limits]
 ir_drop_pct = 1.0
@@ -23,3 +23,7 @@ uncertainty_ns = [0.05, 0.3]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[goal]]
+figure = "die_area_um2"
+max = 860000
