@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000
+cells = 13000
 
 [limits]
 ir_drop_pct = 2.0
