@@ -60,7 +60,8 @@
       "+test=first_cycle",
       "+test=registers",
       "+test=link_errors",
-      "+test=field_abort"
+      "+test=field_abort",
+      "+test=cal_reset"
     ],
     "timescale": "1ns/1ps"
   },

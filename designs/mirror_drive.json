@@ -84,7 +84,8 @@
       "+test=first_cycle",
       "+test=registers",
       "+test=link_errors",
-      "+test=field_abort"
+      "+test=field_abort",
+      "+test=cal_reset"
     ]
   },
   "spec": "doc/interface.rst",

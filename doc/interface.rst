@@ -61,7 +61,7 @@ No port accepts a transfer while the logic behind it is in reset. For a port, th
      - the fall of ``core_rst_n``
      - the third ``core_clk`` edge after ``core_rst_n`` rises
    * - AHB-Lite
-     - the fall of ``hresetn``, or the fall of ``core_rst_n`` as seen through its two-stage copy in the fabric domain
+     - the fall of ``hresetn``, or the fall of ``core_rst_n`` as seen through its two-stage copy in the fabric domain (for ``CAL_DATA`` writes, the fall of ``core_rst_n`` itself, see AHB-Lite)
      - the third ``hclk`` edge after ``hresetn`` rises, and the third after ``core_rst_n`` rises
 
 A transfer offered before that edge is not taken. A tile word is discarded, a flash is not seen, and an AHB transfer gets ERROR while the core domain is in reset or, while the fabric's own reset releases, completes at once with OKAY, reading 0 and writing nothing. The first cycle after a reset ends is an ordinary cycle: a flash or an AHB transfer at that edge is accepted, and so is a tile word if the rasterizer holds a credit. An AHB transfer in the first cycles after ``hresetn`` ends may see a few extra wait states while the core end of the register handshake restarts. A ``flash`` that is already high when the core domain leaves reset counts as a rising edge. A reset that ends in the middle of a transfer between clocks leaves both ends of that transfer idle.
@@ -257,7 +257,7 @@ Calibration load
 
 A write of 1 to ``CTRL.LOAD_START`` starts a load of partition ``CAL_SEL``, if the arbiter grants it. It clears that partition's calibration-valid flag and sets ``STATUS.LOAD_ACTIVE``. Software then writes 4,096 words to ``CAL_DATA``. Word w of a load is the calibration word of lane 4 k + 2 s + (w mod 2) for cycle t, where s = w div 2048 and t = (w div 2) mod 1024, and k is the partition. Two consecutive words form one 64-bit beat, the even lane's word in the low half. After the 4,096th word the flag is set again, ``STATUS.LOAD_ACTIVE`` clears and ``IRQ_STATUS.LOAD_DONE`` is set. A ``CAL_DATA`` write with no load active is dropped and sets ``ERROR.CAL_IDLE``.
 
-``CAL_DATA`` writes pass through an 8-word FIFO and complete without wait states while it has room. ``CAL_SEL`` may be written during a load. It applies to the next one.
+``CAL_DATA`` writes pass through an 8-word FIFO and complete with one wait state while it has room. ``CAL_SEL`` may be written during a load. It applies to the next one.
 
 BIST
 ~~~~
@@ -305,7 +305,9 @@ AHB-Lite slave
 
 The slave follows AMBA 3 AHB-Lite. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. Only 32-bit transfers to word-aligned addresses are supported. Any other size or alignment gets a two-cycle ERROR response. ``hburst``, ``hprot`` and ``hmastlock`` are ignored, so bursts are handled as single transfers. Unmapped addresses read 0 and ignore writes with an OKAY response.
 
-The registers lie in the core domain. A read or write of a register other than ``CAL_DATA`` inserts wait states while it crosses, typically 4 to 8 ``hclk`` cycles. While the core domain is in reset, as the table under Clocks and resets defines it for this port, every transfer gets an ERROR response, whatever its address, and a transfer that is waiting when the core reset asserts ends with an ERROR response. A ``CAL_DATA`` write taken in the first two ``hclk`` cycles of a core reset gets OKAY, and its word is lost with the rest of the load. ``irq`` is driven from a register clocked by ``hclk``.
+The registers lie in the core domain. A read or write of a register other than ``CAL_DATA`` inserts wait states while it crosses, typically 4 to 8 ``hclk`` cycles. While the core domain is in reset, as the table under Clocks and resets defines it for this port, every transfer gets an ERROR response, whatever its address, and a register access that is waiting when the core reset asserts ends with an ERROR response.
+
+A ``CAL_DATA`` write is taken at the ``hclk`` edge that ends its address phase when the FIFO has room, or else at the first edge at which room appears while it waits. Its word enters the FIFO one edge later. An OKAY response ends one cycle after that, so a write with room has one wait state. The response is ERROR, and the word is discarded, when ``core_rst_n`` fell before the edge that took the write. The ERROR response takes its usual two cycles, of which the first is the cycle in which OKAY would have ended. This holds whenever ``core_rst_n`` falls, before or during the wait, and also in the two cycles before its copy in the fabric domain shows the reset. A core reset that falls after that edge ends the load like any core reset, and the write ends OKAY. As for the reset table, a fall within the synchronizer's setup window of that edge may count as falling after it. ``irq`` is driven from a register clocked by ``hclk``.
 
 Registers
 ~~~~~~~~~

@@ -11,6 +11,7 @@ module mirror_drive_tb;
   real  link_period = 10.03;
   real  fabric_period = 19.98;
   logic core_clk = 1'b0;
+  bit   core_clock_held = 1'b0;
   logic ts_clk = 1'b0;
   logic hclk = 1'b0;
 
@@ -162,6 +163,9 @@ module mirror_drive_tb;
   longint link_release_edge = -100;
   longint fabric_release_edge = -100;
 
+  // hclk edges before core_rst_n last fell
+  longint core_fall_fabric_edge = -100;
+
   initial begin
     real value;
     value = 10.0;
@@ -171,8 +175,12 @@ module mirror_drive_tb;
     link_period = core_period * 1.003;
     fabric_period = core_period * 1.998;
     fork
+      // A held core clock stops low and restarts on its own grid
       forever begin
-        #(core_period / 2.0) core_clk = ~core_clk;
+        #(core_period / 2.0);
+        if (core_clk || !core_clock_held) begin
+          core_clk = ~core_clk;
+        end
       end
       begin
         #(3.3);
@@ -237,6 +245,7 @@ module mirror_drive_tb;
     logic [31:0] data;
     bit          expect_okay;
     bit          first_cycle;
+    longint      address_edge;
   } ahb_request_t;
 
   localparam int RESP_OKAY = 0;
@@ -253,6 +262,8 @@ module mirror_drive_tb;
   int           ahb_result_resp [int];
   logic [31:0]  ahb_result_data [int];
   int           ahb_result_waits [int];
+  longint       ahb_result_address_edge [int];
+  longint       ahb_result_end_edge [int];
   bit           seen_ready = 1'b1;
   bit           seen_resp = 1'b0;
   logic [31:0]  seen_rdata = 32'd0;
@@ -275,6 +286,7 @@ module mirror_drive_tb;
     request.data = data;
     request.expect_okay = expect_okay;
     request.first_cycle = first_cycle;
+    request.address_edge = -1;
     ahb_next_id++;
     ahb_queue.push_back(request);
     return request.id;
@@ -294,6 +306,8 @@ module mirror_drive_tb;
       ahb_result_resp[request.id] = resp;
       ahb_result_data[request.id] = rdata;
       ahb_result_waits[request.id] = waits;
+      ahb_result_address_edge[request.id] = request.address_edge;
+      ahb_result_end_edge[request.id] = fabric_edge;
     end
   endfunction
 
@@ -360,6 +374,7 @@ module mirror_drive_tb;
       end
       data_valid = address_valid && address_phase.trans[1];
       data_phase = address_phase;
+      data_phase.address_edge = fabric_edge;
       data_waits = 0;
       if (address_valid && !address_phase.trans[1]) begin
         ahb_complete(address_phase, RESP_OKAY, 32'd0, 0);
@@ -454,16 +469,28 @@ module mirror_drive_tb;
     end
   endfunction
 
-  task automatic ahb_wait(int id, output int resp, output logic [31:0] rdata, output int waits);
+  // Wait for a transfer and give the hclk edges that ended its address and data phases
+  task automatic ahb_wait_edges(int id, output int resp, output logic [31:0] rdata, output int waits,
+                                output longint address_edge, output longint end_edge);
     while (!ahb_result_resp.exists(id)) begin
       @(negedge hclk);
     end
     resp = ahb_result_resp[id];
     rdata = ahb_result_data[id];
     waits = ahb_result_waits[id];
+    address_edge = ahb_result_address_edge[id];
+    end_edge = ahb_result_end_edge[id];
     ahb_result_resp.delete(id);
     ahb_result_data.delete(id);
     ahb_result_waits.delete(id);
+    ahb_result_address_edge.delete(id);
+    ahb_result_end_edge.delete(id);
+  endtask
+
+  task automatic ahb_wait(int id, output int resp, output logic [31:0] rdata, output int waits);
+    longint address_edge;
+    longint end_edge;
+    ahb_wait_edges(id, resp, rdata, waits, address_edge, end_edge);
   endtask
 
   task automatic ahb_access(logic [11:0] addr, bit write, logic [31:0] data, logic [2:0] size,
@@ -1116,6 +1143,7 @@ module mirror_drive_tb;
     if (core) begin
       core_rst_n = 1'b0;
       core_reset_time = $realtime;
+      core_fall_fabric_edge = fabric_edge;
       note_core_reset();
     end
     if (link) begin
@@ -1321,6 +1349,8 @@ module mirror_drive_tb;
         ahb_result_resp.delete();
         ahb_result_data.delete();
         ahb_result_waits.delete();
+        ahb_result_address_edge.delete();
+        ahb_result_end_edge.delete();
       end
     end
   end
@@ -1401,6 +1431,7 @@ module mirror_drive_tb;
     address_phase.data = data;
     address_phase.expect_okay = 1'b0;
     address_phase.first_cycle = 1'b1;
+    address_phase.address_edge = -1;
     id = ahb_next_id;
     ahb_next_id++;
     address_valid = 1'b1;
@@ -2101,6 +2132,21 @@ module mirror_drive_tb;
     note("bist: core reset alone 0 to 10 core cycles after BIST_START, with the receiver filling");
     for (int offset = 0; offset <= 10; offset++) begin
       bist_core_reset(offset, 1100 + 2 * offset);
+    end
+
+    note("bist: core reset right after a failing BIST, then two clean BIST runs");
+    arm_result_faults(0);
+    bist_once(1'b1, 32'hFFF, "bist: twelve faults before a core reset");
+    pulse_resets(1'b1, 1'b0, 1'b0, 100.0);
+    wait_fabric(4);
+    reg_check(REG_STATUS, 32'd0, 32'hFFF, "bist: STATUS after a core reset that follows BIST");
+    reg_check(REG_BIST_RESULT, 32'd0, 32'hFFF, "bist: BIST_RESULT after a core reset that follows BIST");
+    field_fault_bit.delete();
+    cal_fault_bit.delete();
+    for (int run = 0; run < 2; run++) begin
+      what = $sformatf("bist: good SRAMs, run %0d after the core reset", run + 1);
+      bist_once(1'b0, 32'd0, what);
+      credits_settle(what);
     end
 
     note("bist: a field after the resets, with the calibration reloaded");
@@ -3085,6 +3131,330 @@ module mirror_drive_tb;
     wait_fields_done("link_errors field 86");
   endtask
 
+  // ------------------------------------------------------------------
+  // CAL_DATA writes around a core reset
+
+  localparam int CAL_RESTART_CYCLE = 4;
+
+  function automatic string response_name(int resp);
+    case (resp)
+      RESP_OKAY:  return "OKAY";
+      RESP_ERROR: return "ERROR";
+      default:    return "no response";
+    endcase
+  endfunction
+
+  function automatic string edge_name(longint offset);
+    if (offset == 0) begin
+      return "A";
+    end
+    return (offset > 0) ? $sformatf("A+%0d", offset) : $sformatf("A-%0d", -offset);
+  endfunction
+
+  // Judge a CAL_DATA write whose address phase ended at edge A. The edge that
+  // took it is two edges before its response ends, and its response must be
+  // ERROR exactly when core_rst_n fell before that edge.
+  function automatic void judge_cal_write(string what, int resp, longint address_edge, longint end_edge, bit room,
+                                          longint fall_edge, output longint take_edge);
+    bit expect_error;
+    string expected;
+    take_edge = end_edge - 2;
+    if (resp == RESP_ABORTED) begin
+      fail($sformatf("%s: no response", what));
+      return;
+    end
+    if (take_edge < address_edge) begin
+      expected = room ? "A+2" : "A+2 or later";
+      fail($sformatf("%s: %s ended at edge %s without a wait state, expected at %s", what, response_name(resp),
+                     edge_name(end_edge - address_edge), expected));
+      take_edge = address_edge;
+    end else if (room && take_edge != address_edge) begin
+      fail($sformatf("%s: %s ended at edge %s with room in the FIFO, expected at A+2", what, response_name(resp),
+                     edge_name(end_edge - address_edge)));
+    end
+    expect_error = fall_edge < take_edge;
+    expected = expect_error ? response_name(RESP_ERROR) : response_name(RESP_OKAY);
+    if ((resp == RESP_ERROR) != expect_error) begin
+      fail($sformatf("%s: %s for a write taken at edge %s, core_rst_n fell in the cycle ending at edge %s; expected %s",
+                     what, response_name(resp), edge_name(take_edge - address_edge), edge_name(fall_edge + 1 - address_edge),
+                     expected));
+    end
+  endfunction
+
+  // One CAL_DATA write with its address phase ending at hclk edge A, and a
+  // 100 ns core reset that falls 1 ns before or after edge A + offset. With
+  // the FIFO full, the core clock is held so that the loader cannot drain it.
+  // The clock runs again at the fall, because every clock must run during a
+  // reset, or from wait cycle CAL_RESTART_CYCLE + 1 if the reset falls later,
+  // so that room also appears on its own.
+  task automatic cal_reset_trial(int trial, bit full, int offset, bit after, inout int errors, inout int okays);
+    string what;
+    string fill;
+    string side;
+    string result;
+    string filler;
+    string target;
+    int partition;
+    int ids [8];
+    int id;
+    int resp;
+    int waits;
+    int access;
+    int access_edge;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    longint address_edge;
+    longint end_edge;
+    longint take_edge;
+    longint edge_a;
+    longint base;
+    bit filler_wrong;
+
+    partition = trial % 4;
+    fill = full ? "full" : "with room";
+    side = after ? "after" : "before";
+    what = $sformatf("cal_reset: FIFO %s, core_rst_n falls 1 ns %s edge %s", fill, side, edge_name(offset));
+    start_load(partition, what);
+    wait_fabric(10);
+
+    // Fill the FIFO while the core clock is held
+    if (full) begin
+      core_clock_held = 1'b1;
+      #(core_period);
+      for (int i = 0; i < 8; i++) begin
+        ids[i] = ahb_push(REG_CAL_DATA, 1'b1, cal_word(trial, load_lane(partition, i), load_cycle(i)), 3'd2,
+                          1'b1, 1'b0, 1'b0, 2'b10);
+      end
+      filler = "";
+      filler_wrong = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        ahb_wait_edges(ids[i], resp, rdata, waits, address_edge, end_edge);
+        filler = {filler, $sformatf(" %s/%0d", response_name(resp), end_edge - address_edge - 1)};
+        if (resp != RESP_OKAY || end_edge - address_edge != 2) begin
+          filler_wrong = 1'b1;
+        end
+      end
+      if (filler_wrong) begin
+        fail($sformatf("%s: eight writes into the empty FIFO ended with response/wait states%s, expected OKAY/1 each",
+                       what, filler));
+      end
+    end
+
+    // Put the write on the bus for edge A and drop core_rst_n around it
+    @(negedge hclk);
+    base = fabric_edge;
+    edge_a = base + 8;
+    fork
+      ahb_at_edge(8, base, REG_CAL_DATA, 1'b1, cal_word(trial, load_lane(partition, 8), load_cycle(8)), id);
+      begin
+        while (fabric_edge < edge_a + offset - 1) begin
+          @(negedge hclk);
+        end
+        #(fabric_period / 2.0 + (after ? 1.0 : -1.0));
+        core_clock_held = 1'b0;
+        pulse_resets(1'b1, 1'b0, 1'b0, 100.0);
+      end
+      if (full && offset > CAL_RESTART_CYCLE) begin
+        while (fabric_edge < edge_a + CAL_RESTART_CYCLE) begin
+          @(negedge hclk);
+        end
+        core_clock_held = 1'b0;
+      end
+    join
+
+    // Judge the write, which must have ended before the first cycle after the reset
+    access = trial % 4;
+    access_edge = (access < 2) ? 3 : 2;
+    while (fabric_edge < core_release_fabric_edge + access_edge - 1) begin
+      @(negedge hclk);
+    end
+    #(0.01);
+    if (!ahb_result_resp.exists(id)) begin
+      fail($sformatf("%s: write still waiting at hclk edge %0d after core_rst_n rose", what, access_edge - 1));
+      ahb_wait_edges(id, resp, rdata, waits, address_edge, end_edge);
+      judge_cal_write(what, resp, address_edge, end_edge, !full, core_fall_fabric_edge, take_edge);
+      wait_fabric(10);
+      return;
+    end
+    ahb_wait_edges(id, resp, rdata, waits, address_edge, end_edge);
+    if (address_edge != edge_a) begin
+      fail($sformatf("%s: bench put the write on edge %s", what, edge_name(address_edge - edge_a)));
+    end
+    judge_cal_write(what, resp, address_edge, end_edge, !full, core_fall_fabric_edge, take_edge);
+    if (resp == RESP_ERROR) begin
+      errors++;
+    end else if (resp == RESP_OKAY) begin
+      okays++;
+    end
+    result = $sformatf("%s: taken at edge %s, %s", what, edge_name(take_edge - address_edge), response_name(resp));
+
+    // Access the bus at hclk edge 2 or 3 after the reset, where the table puts its end
+    value = 32'h500 + trial;
+    if (access == 0 || access == 2) begin
+      ahb_first_cycle(REG_CAL_DATA, 1'b1, value, id);
+    end else begin
+      ahb_first_cycle(REG_COL_ORIGIN, 1'b1, value, id);
+    end
+    ahb_wait_edges(id, resp, rdata, waits, address_edge, end_edge);
+    if (address_edge != core_release_fabric_edge + access_edge) begin
+      fail($sformatf("%s: bench put the access on hclk edge %0d after the reset", what, address_edge - core_release_fabric_edge));
+    end
+    case (access)
+      0: begin
+        if (resp != RESP_OKAY || end_edge - address_edge != 2) begin
+          fail($sformatf("%s: CAL_DATA write at hclk edge 3 after the reset: %s with %0d wait states, expected OKAY with 1",
+                         what, response_name(resp), end_edge - address_edge - 1));
+        end
+        expect_errors(ERR_CAL_IDLE, {what, ": CAL_DATA write at hclk edge 3 after the reset, no load active"});
+      end
+      1: begin
+        if (resp != RESP_OKAY) begin
+          fail($sformatf("%s: COL_ORIGIN write at hclk edge 3 after the reset: %s", what, response_name(resp)));
+        end else begin
+          shadow_write(REG_COL_ORIGIN, value);
+        end
+        reg_check(REG_COL_ORIGIN, value, 32'hFFFF_FFFF, {what, ": COL_ORIGIN written at hclk edge 3 after the reset"});
+      end
+      2: begin
+        judge_cal_write({what, ": CAL_DATA write at hclk edge 2 after the reset"}, resp, address_edge, end_edge, 1'b1,
+                        core_fall_fabric_edge, take_edge);
+        expect_errors(32'd0, {what, ": CAL_DATA write at hclk edge 2 after the reset"});
+      end
+      default: begin
+        if (resp != RESP_ERROR) begin
+          fail($sformatf("%s: COL_ORIGIN write at hclk edge 2 after the reset: %s, expected ERROR", what, response_name(resp)));
+        end
+        reg_check(REG_COL_ORIGIN, 32'd0, 32'hFFFF_FFFF, {what, ": COL_ORIGIN write at hclk edge 2 after the reset"});
+      end
+    endcase
+    reg_check(REG_STATUS, 32'd0, 32'hFFF, {what, ": STATUS after the reset"});
+    target = (access == 0 || access == 2) ? "CAL_DATA" : "COL_ORIGIN";
+    note($sformatf("%s; %s write at hclk edge %0d after the reset, %s", result, target, access_edge, response_name(resp)));
+  endtask
+
+  // Ten writes from word first with the core clock held: eight fill the
+  // FIFO, and the ninth waits until the clock has run again
+  task automatic cal_stall(int partition, int seed, int first, int hold, string what);
+    int ids [10];
+    int resp;
+    int waits;
+    int count;
+    logic [31:0] rdata;
+    longint address_edge;
+    longint end_edge;
+    longint ninth_edge;
+    longint restart_edge;
+    string filler;
+    bit filler_wrong;
+    bit waiting;
+    wait_fabric(10);
+    core_clock_held = 1'b1;
+    #(core_period);
+    for (int i = 0; i < 10; i++) begin
+      ids[i] = ahb_push(REG_CAL_DATA, 1'b1, cal_word(seed, load_lane(partition, first + i), load_cycle(first + i)), 3'd2,
+                        1'b1, 1'b0, 1'b0, 2'b10);
+    end
+
+    // Release the clock a number of cycles into the ninth write's wait
+    count = 0;
+    while (!(data_valid && data_phase.id == ids[8]) && count < 100) begin
+      @(negedge hclk);
+      count++;
+    end
+    if (count == 100) begin
+      fail($sformatf("%s: word %0d never reached its data phase", what, first + 8));
+    end
+    ninth_edge = data_phase.address_edge;
+    while (fabric_edge < ninth_edge + hold) begin
+      @(negedge hclk);
+    end
+    #(0.01);
+    waiting = data_valid && data_phase.id == ids[8];
+    restart_edge = fabric_edge;
+    core_clock_held = 1'b0;
+    if (!waiting) begin
+      fail($sformatf("%s: word %0d, the ninth into a FIFO that cannot drain, is not waiting %0d cycles after its address phase",
+                     what, first + 8, hold));
+    end
+
+    // Check that every write ends OKAY, the ninth only after the clock runs again
+    filler = "";
+    filler_wrong = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      ahb_wait_edges(ids[i], resp, rdata, waits, address_edge, end_edge);
+      if (resp != RESP_OKAY) begin
+        fail($sformatf("%s: word %0d got %s", what, first + i, response_name(resp)));
+      end
+      if (i < 8) begin
+        filler = {filler, $sformatf(" %0d", end_edge - address_edge - 1)};
+        filler_wrong = filler_wrong || (end_edge - address_edge != 2);
+      end
+      if (i == 7 && filler_wrong) begin
+        fail($sformatf("%s: words %0d to %0d into a FIFO with room had%s wait states, expected 1 each", what, first, first + 7,
+                       filler));
+      end
+      if (i == 8 && end_edge - 2 <= restart_edge) begin
+        fail($sformatf("%s: word %0d taken at edge A+%0d, before the core clock ran again after edge A+%0d", what, first + i,
+                       end_edge - 2 - address_edge, restart_edge - address_edge));
+      end
+      if (i == 8) begin
+        note($sformatf("%s: words %0d to %0d with the core clock held, word %0d waited %0d cycles, taken %0d edges after the clock ran again",
+                       what, first, first + 7, first + 8, waits, end_edge - 2 - restart_edge));
+      end
+    end
+  endtask
+
+  task automatic load_with_stalls(int partition, int seed, int first_stall, int first_hold, int second_stall, int second_hold);
+    string what;
+    what = $sformatf("cal_reset: load of partition %0d", partition);
+    start_load(partition, what);
+    push_cal_words(partition, seed, 0, first_stall, 1'b1);
+    cal_stall(partition, seed, first_stall, first_hold, what);
+    push_cal_words(partition, seed, first_stall + 10, second_stall - first_stall - 10, 1'b1);
+    cal_stall(partition, seed, second_stall, second_hold, what);
+    push_cal_words(partition, seed, second_stall + 10, CAL_WORDS - second_stall - 10, 1'b1);
+    finish_load(partition, seed, what);
+  endtask
+
+  task automatic run_cal_reset();
+    int trial;
+    int errors;
+    int okays;
+    trial = 0;
+    errors = 0;
+    okays = 0;
+    note("cal_reset: core reset in each cycle around a CAL_DATA write that waits, the core clock held so the FIFO stays full");
+    for (int offset = -1; offset <= CAL_RESTART_CYCLE + 10; offset++) begin
+      for (int after = 0; after < 2; after++) begin
+        cal_reset_trial(trial, 1'b1, offset, after != 0, errors, okays);
+        trial++;
+      end
+    end
+    if (errors == 0 || okays == 0) begin
+      fail($sformatf("cal_reset: %0d ERROR and %0d OKAY, the sweep did not cross the edge that took the write", errors, okays));
+    end
+
+    note("cal_reset: core reset in each cycle around a CAL_DATA write into a FIFO with room");
+    for (int offset = -3; offset <= 3; offset++) begin
+      for (int after = 0; after < 2; after++) begin
+        cal_reset_trial(trial, 1'b0, offset, after != 0, errors, okays);
+        trial++;
+      end
+    end
+
+    note("cal_reset: four loads stopped twice each with a full FIFO; a field checks every word");
+    send_field(301);
+    load_with_stalls(0, 81, 0, 1, 2044, 6);
+    load_with_stalls(1, 81, 1, 3, 4086, 12);
+    load_with_stalls(2, 81, 1001, 2, 3000, 9);
+    load_with_stalls(3, 81, 2043, 5, 4086, 1);
+    wait_status(ST_CAL_VALID | ST_LOAD_ACTIVE, ST_CAL_VALID, 10, "cal_reset: all partitions valid");
+    expect_errors(32'd0, "cal_reset: no word dropped after the loads");
+    wait_fields_received(1, "cal_reset");
+    flash_field("cal_reset field 301");
+    wait_fields_done("cal_reset field 301");
+  endtask
+
 
   initial begin
     int watchdog_us;
@@ -3128,6 +3498,7 @@ module mirror_drive_tb;
       "first_cycle":  run_first_cycle();
       "registers":    run_registers();
       "link_errors":  run_link_errors();
+      "cal_reset":    run_cal_reset();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
