@@ -10,6 +10,7 @@ export TMPDIR ?= /tmp
 include flow/flow.mk
 include flow/mirror_drive.mk
 include signoff/checks.mk
+include flow/handoff.mk
 -include model/model.mk
 
 .PHONY: help ci lock bench mutants coverage early-all model-test signoff clean
@@ -47,8 +48,12 @@ model-test:
 early-all: early-lane_quad early-mirror_drive
 
 # Every level to GDS, then the sign-off command on each level and the own checks
-# All three steps run even when one fails, and the target fails if any did.
-signoff: handoff-lane_quad gds-mirror_drive
+# The partition is built in a make of its own first, because the top's rules
+# choose between its views and an abstract when the makefiles are read. All
+# three sign-off steps run even when one fails, and the target fails if any did.
+signoff:
+	$(MAKE) handoff-lane_quad
+	$(MAKE) gds-mirror_drive
 	@status=0; \
 	  signoff run -j $(THREADS) signoff/lane_quad.toml --out $(BUILD)/signoff/lane_quad || status=1; \
 	  signoff run -j $(THREADS) signoff/mirror_drive.toml --out $(BUILD)/signoff/mirror_drive || status=1; \

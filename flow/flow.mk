@@ -182,11 +182,11 @@ synth: $(addprefix synth-,$(BLOCKS))
 floorplan: $(addprefix floorplan-,$(BLOCKS))
 pdn: $(addprefix pdn-,$(BLOCKS))
 place: $(addprefix place-,$(BLOCKS))
-handoff: $(addprefix handoff-,$(BLOCKS))
+handoff-blocks: $(addprefix handoff-,$(BLOCKS))
 check-floorplan: $(addprefix check-floorplan-,$(BLOCKS))
 test-check-floorplan: $(addprefix test-check-floorplan-,$(BLOCKS))
 
-.PHONY: synth floorplan pdn place handoff check-floorplan test-check-floorplan
+.PHONY: synth floorplan pdn place handoff-blocks check-floorplan test-check-floorplan
 .PRECIOUS: $(BUILD)/%/1_synth.stamp $(BUILD)/%/2_floorplan.stamp $(BUILD)/%/3_pdn.stamp $(BUILD)/%/4_place.stamp \
   $(BUILD)/%/5_cts.stamp $(BUILD)/%/6_1_grt.stamp $(BUILD)/%/6_2_drt.stamp $(BUILD)/%/6_final.stamp \
   $(BUILD)/%/6_final.gds.stamp $(BUILD)/%/6_views.stamp \

@@ -81,9 +81,23 @@ own-xcheck:
 	$(call own_run,xcheck_synth,scripts/xcheck/xcheck.sh $(OWN_DIR)/xcheck/synth \
 	  $(BUILD)/mirror_drive/1_synth.v $(BUILD)/lane_quad/1_synth.v)
 
+# Strict antenna deck on each level's GDS, with the nets named from the databases
+# The sign-off command reads no antenna ratio of a net that crosses the
+# partition's edge, since the partition's abstract has none.
+OWN_ANTENNA = env PYTHON=$(OWN_PYTHON) OPENROAD=$(OPENROAD) scripts/antenna_strict/antenna_strict.sh
+
+own-antenna-strict-lane_quad:
+	$(call own_run,antenna_strict_lane_quad,$(OWN_ANTENNA) $(BUILD)/lane_quad/6_final.gds lane_quad \
+	  $(OWN_DIR)/antenna_strict/lane_quad $(BUILD)/lane_quad/6_final.odb)
+
+own-antenna-strict:
+	$(call own_run,antenna_strict,$(OWN_ANTENNA) $(BUILD)/mirror_drive/6_final.gds mirror_drive \
+	  $(OWN_DIR)/antenna_strict/mirror_drive $(BUILD)/mirror_drive/6_final.odb $(BUILD)/lane_quad/6_final.odb)
+
 # Every check of a level, each run even when another fails
-OWN_CHECKS_lane_quad = own-utilization own-scan-shift-lane_quad
-OWN_CHECKS_mirror_drive = own-flat-timing own-clock-report own-clock-slew own-hold-share own-scan-shift own-xcheck
+OWN_CHECKS_lane_quad = own-utilization own-scan-shift-lane_quad own-antenna-strict-lane_quad
+OWN_CHECKS_mirror_drive = own-flat-timing own-clock-report own-clock-slew own-hold-share own-scan-shift own-xcheck \
+  own-antenna-strict
 
 own-checks-%:
 	@failed=""; for check in $(OWN_CHECKS_$*); do \
@@ -198,8 +212,17 @@ test-own-xcheck:
 	$(call own_expect_failure,xcheck_credit_no_reset,XCHECK FAIL all: 1 of 8 control outputs unknown,\
 	  scripts/xcheck/xcheck.sh $(OWN_TESTS)/xcheck_credit_no_reset $(addprefix $(OWN_TESTS)/xcheck_rtl/,$(OWN_RTL)))
 
+test-own-antenna-strict:
+	@mkdir -p $(OWN_TESTS)
+	$(OWN_PYTHON) tests/cases/antenna_long_wire.py $(OWN_TESTS)/antenna_long_wire.gds
+	$(call own_expect_failure,antenna_strict_long_wire,^FAIL antenna_strict: 1 failing and 1 standing of 2 gates,\
+	  $(OWN_ANTENNA) $(OWN_TESTS)/antenna_long_wire.gds antenna_long_wire $(OWN_TESTS)/antenna_strict_long_wire)
+	$(call own_expect_failure,antenna_strict_time_out,^FAIL antenna_strict: klayout did not finish,\
+	  env ANTENNA_TIMEOUT=0.5 $(OWN_ANTENNA) $(OWN_TESTS)/antenna_long_wire.gds antenna_long_wire \
+	  $(OWN_TESTS)/antenna_strict_time_out)
+
 # Every bad input, and the ones that need only placed databases
-test-own-checks-ci: test-own-xcheck test-own-scan-shift test-own-hold-share test-own-utilization
+test-own-checks-ci: test-own-xcheck test-own-scan-shift test-own-hold-share test-own-utilization test-own-antenna-strict
 
 test-own-checks:
 	@failed=""; for test in test-own-checks-ci test-own-flat-timing test-own-clock-report test-own-clock-slew; do \
@@ -208,5 +231,22 @@ test-own-checks:
 	  echo "bad-input tests: every check failed as required"
 
 .PHONY: own-flat-timing own-clock-report own-clock-slew own-hold-share own-utilization own-scan-shift-lane_quad \
-  own-scan-shift own-xcheck own-checks test-own-flat-timing test-own-clock-report test-own-clock-slew \
-  test-own-hold-share test-own-utilization test-own-scan-shift test-own-xcheck test-own-checks-ci test-own-checks
+  own-scan-shift own-xcheck own-antenna-strict-lane_quad own-antenna-strict own-checks test-own-flat-timing \
+  test-own-clock-report test-own-clock-slew test-own-hold-share test-own-utilization test-own-scan-shift \
+  test-own-xcheck test-own-antenna-strict test-own-checks-ci test-own-checks
+
+# Link and code paths of every partition instance, one mode and corner a session
+own-port-paths:
+	$(call own_sweep,port_paths,$(OWN_FLAT_MODES),$(OWN_FLAT_CORNERS),\
+	  env BUILD=$(BUILD) THREADS=$(OWN_THREADS) MODE=$$FIRST CORNER=$$SECOND $(OWN_STA) scripts/port_paths.tcl)
+
+test-own-port-paths:
+	@mkdir -p $(OWN_TESTS)
+	sed -f tests/cases/code_ports_renamed.sed $(BUILD)/lane_quad/6_final.v > $(OWN_TESTS)/lane_quad_code_renamed.v
+	sed -f tests/cases/code_ports_renamed.sed $(BUILD)/mirror_drive/6_final.v > $(OWN_TESTS)/mirror_drive_code_renamed.v
+	$(call own_expect_failure,port_paths_code_renamed,^miss: u_quad0 has no cd_\* pins,\
+	  env BUILD=$(BUILD) THREADS=$(OWN_THREADS) MODE=func CORNER=slow \
+	  TOP_NETLIST=$(OWN_TESTS)/mirror_drive_code_renamed.v PARTITION_NETLIST=$(OWN_TESTS)/lane_quad_code_renamed.v \
+	  OUT_DIR=$(OWN_TESTS)/port_paths_code_renamed $(OWN_STA) scripts/port_paths.tcl)
+
+.PHONY: own-port-paths test-own-port-paths
