@@ -307,7 +307,7 @@ The slave follows AMBA 3 AHB-Lite. A transfer is taken when ``hsel``, ``hready``
 
 The registers lie in the core domain. A read or write of a register other than ``CAL_DATA`` inserts wait states while it crosses, typically 4 to 8 ``hclk`` cycles. While the core domain is in reset, as the table under Clocks and resets defines it for this port, every transfer gets an ERROR response, whatever its address, and a register access that is waiting when the core reset asserts ends with an ERROR response.
 
-A ``CAL_DATA`` write is taken at the ``hclk`` edge that ends its address phase when the FIFO has room, or else at the first edge at which room appears while it waits. Its word enters the FIFO one edge later. An OKAY response ends one cycle after that, so a write with room has one wait state. The response is ERROR, and the word is discarded, when ``core_rst_n`` fell before the edge that took the write. The ERROR response takes its usual two cycles, of which the first is the cycle in which OKAY would have ended. This holds whenever ``core_rst_n`` falls, before or during the wait, and also in the two cycles before its copy in the fabric domain shows the reset. A core reset that falls after that edge ends the load like any core reset, and the write ends OKAY. As for the reset table, a fall within the synchronizer's setup window of that edge may count as falling after it. ``irq`` is driven from a register clocked by ``hclk``.
+A ``CAL_DATA`` write that arrives while the fabric's copy of the core reset shows the reset gets ERROR like any other transfer, ending two edges after its address phase. Otherwise it is taken at the ``hclk`` edge that ends its address phase when the FIFO has room, or else at the first edge at which room appears while it waits. Its word enters the FIFO one edge after the edge that took it. An OKAY response ends one cycle after that, so a write with room has one wait state. The response is ERROR, and the word is discarded, when ``core_rst_n`` fell before the edge that took the write. That ERROR takes its usual two cycles, of which the first is the cycle in which OKAY would have ended. A write that is still waiting for room when the copy shows the reset is never taken, and its two-cycle ERROR starts in the next cycle. This holds whenever ``core_rst_n`` falls, before or during the wait, and also in the two cycles before its copy in the fabric domain shows the reset. A core reset that falls after the edge that took the write ends the load like any core reset, and the write ends OKAY. As for the reset table, a fall within the synchronizer's setup window of that edge may count as falling after it. ``irq`` is driven from a register clocked by ``hclk``.
 
 Registers
 ~~~~~~~~~

@@ -40,6 +40,7 @@ module ahb_slave (
     WRITE_CAPTURE,
     REGISTER_WAIT,
     FIFO_WAIT,
+    CAL_TAKEN,
     ERROR_FIRST,
     ERROR_SECOND
   } state_t;
@@ -138,10 +139,12 @@ module ahb_slave (
   assign fifo_write = pending;
   assign fifo_wdata = hwdata;
 
-  // Withdraw a register response that a core reset overtook
+  // Withdraw a response that a core reset overtook
   // The response is registered one edge before the master samples it. When
   // the core reset copy asserts at that edge, the cycle becomes the first
-  // cycle of an ERROR response instead of passing an OKAY.
+  // cycle of an ERROR response instead of passing an OKAY. A calibration word
+  // is answered two edges after the edge that took it, so a core reset that
+  // fell before that edge has reached the copy by then.
   assign withdraw  = register_end && !core_alive;
   assign hreadyout = ready && !withdraw;
   assign hresp     = response || withdraw;
@@ -205,10 +208,15 @@ module ahb_slave (
         if (!core_alive) begin
           error_start = 1'b1;
         end else if (room) begin
-          next_state   = IDLE;
-          next_ready   = 1'b1;
+          next_state   = CAL_TAKEN;
           next_pending = 1'b1;
         end
+      end
+
+      CAL_TAKEN: begin
+        next_state        = IDLE;
+        next_ready        = 1'b1;
+        next_register_end = 1'b1;
       end
 
       ERROR_FIRST: begin
@@ -232,8 +240,8 @@ module ahb_slave (
         end
         KIND_CAL_WRITE: begin
           if (room) begin
-            next_state   = IDLE;
-            next_ready   = 1'b1;
+            next_state   = CAL_TAKEN;
+            next_ready   = 1'b0;
             next_pending = 1'b1;
           end else begin
             next_state = FIFO_WAIT;
