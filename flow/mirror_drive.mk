@@ -118,17 +118,33 @@ $(TOP_BUILD)/6_2_drt.odb: $(BUILD)/%/6_2_drt.odb: $(BUILD)/%/6_2_drt.stamp
 
 # Repair on the extracted routes, routing the changed nets again
 $(TOP_BUILD)/6_3_eco.stamp: $(BUILD)/%/6_3_eco.stamp: $(BUILD)/%/6_2_drt.odb FORCE
-	$(call update_stamp,$< $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(TOP_FLOW)/eco.tcl $(TOP_SCRIPTS) $(TOP_SDC),$(TOOL_VERSIONS))
+	$(call update_stamp,$< $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_trim.tcl \
+	  $(TOP_FLOW)/tree.tcl $(TOP_SCRIPTS) $(TOP_SDC),$(TOOL_VERSIONS))
 
 $(TOP_BUILD)/6_3_eco.odb: $(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_3_eco.stamp
 	$(call run_stage,6_3_eco,env $(TOP_ENV) $(OPENROAD) -exit -no_init $(TOP_FLOW)/eco.tcl)
 	@cat $(@D)/reports/6_3_extracted.timing.txt
 	@head -qn1 $(@D)/reports/6_3_extracted.electrical_limits.txt
 	@grep -h "ECO:\|Antenna violations after" $(@D)/logs/6_3_eco.log
+	@grep -h "re-trim" $(@D)/logs/6_3_eco.log
+	@head -qn1 $(@D)/reports/6_3_untrimmed.clock_core_slow_late.txt $(@D)/reports/6_3_trimmed.clock_core_slow_late.txt
+
+# Hold repair on the extracted ECO routes, which are extracted in a session of
+# their own, stopping when fast hold ends under the margin
+$(TOP_BUILD)/6_4_hold.stamp: $(BUILD)/%/6_4_hold.stamp: $(BUILD)/%/6_3_eco.odb FORCE
+	$(call update_stamp,$< $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(PARTITION_LEF) $(TOP_FLOW)/hold_eco.tcl \
+	  $(TOP_SCRIPTS) $(TOP_SDC),$(TOOL_VERSIONS))
+
+$(TOP_BUILD)/6_4_hold.odb: $(BUILD)/%/6_4_hold.odb: $(BUILD)/%/6_4_hold.stamp
+	$(call run_stage,6_4_extract,env $(TOP_ENV) HOLD_STEP=extract $(OPENROAD) -exit -no_init $(TOP_FLOW)/hold_eco.tcl)
+	$(call run_stage,6_4_hold,env $(TOP_ENV) $(OPENROAD) -exit -no_init $(TOP_FLOW)/hold_eco.tcl)
+	@cat $(@D)/reports/6_4_extracted.timing.txt $(@D)/reports/6_4_hold.timing.txt $(@D)/reports/6_4_hold.hold_buffers.txt
+	@head -qn1 $(@D)/reports/6_4_hold.electrical_limits.txt
+	@grep -h "Hold ECO:" $(@D)/logs/6_4_hold.log
 
 # Fill, final database, netlist and parasitics, stopping on any pin over its
 # slew, load or fanout limit
-$(TOP_BUILD)/6_final.stamp: $(BUILD)/%/6_final.stamp: $(BUILD)/%/6_3_eco.odb FORCE
+$(TOP_BUILD)/6_final.stamp: $(BUILD)/%/6_final.stamp: $(BUILD)/%/6_4_hold.odb FORCE
 	$(call update_stamp,$< $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/tree.tcl \
 	  $(TOP_SCRIPTS) $(TOP_SDC) scripts/layout_image.py,$(TOOL_VERSIONS))
 

@@ -3,7 +3,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib stage.tcl]
 source [file join $flow_dir mirror_drive top.tcl]
 source [file join $flow_dir mirror_drive tree.tcl]
-open_tree_stage [file join $build_dir 6_3_eco.odb]
+open_tree_stage [file join $build_dir 6_4_hold.odb]
 
 # Fill the empty sites of every row
 # Plain fill cells only, since the decap cells break the Metal1 spacing rules next to routed wires.
@@ -38,6 +38,7 @@ foreach {domain port pins} [list link $link_clock_port $sram_link_clock_pins fab
 }
 report_stage_timing 6_final
 report_hold_buffers 6_final
+report_tree_buffers 6_final
 report_stage_area 6_final
 
 # Stop on any pin over its slew, load or fanout limit

@@ -124,6 +124,17 @@ set cts_buffer_distance 200
 # The slowest root of a domain gets this many delay buffers' worth of delay, so
 # that every root has at least one delay buffer to size.
 set clock_trim_reserve 1.0
+# Groups of at least this many roots share their delay on a ladder of rungs at
+# the group's place. A rung drives at most this many roots besides the next
+# rung, and a root leaves the ladder this many rungs short of its need, which
+# its own delay buffers make up. A rung drives more than one buffer's load, so
+# its delay is taken as this factor times the unit when the rungs are counted.
+set ladder_min_roots 3
+set ladder_taps 5
+set ladder_reserve 1
+set ladder_stage_factor 1.25
+# Late derate of the constraints, which flat timing applies inside the partitions
+set clock_late_derate 1.05
 
 # Timing repair
 set setup_margin 0.05
@@ -159,4 +170,7 @@ set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMet
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set antenna_rounds 3
+# On the routed wires the last repair works to this margin, in percent, since
+# OpenROAD reads an SRAM input's ratio up to about 10% low.
+set routed_antenna_margin 15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -578,6 +578,9 @@ proc balance_domain {domain roots target_command {report 1}} {
       chain_insert ::feed_chain($domain,$group) $::delay_buffer $count
     }
   }
+  if {$report} {
+    build_ladders $domain $roots $target
+  }
 
   # Add or remove whole delay buffers in each root's chain
   # Each pass measures legal places, since the new buffers stand on one spot.
@@ -640,6 +643,139 @@ proc balance_domain {domain roots target_command {report 1}} {
   }
   close $out
   return $target
+}
+
+# Hang the roots of each group on a ladder of delay buffers at the group's place
+# A root that needs n units of delay takes its input from the ladder's rung n,
+# less a reserve, so that the roots of a group share their delay down to the
+# rung that they leave at and keep only the rest in their own chains. A rung
+# drives the next one and a few roots at most. A root that a rung makes late
+# moves up a rung, since only its own delay buffers could be taken out.
+proc build_ladders {domain roots target} {
+  set block [block_db]
+  set unit $::clock_delay_unit
+  estimate_parasitics -placement
+  set arrivals [root_arrivals $roots]
+  set by_group [dict create]
+  foreach root $roots {
+    set group [dict get $root group]
+    if {[info exists ::feed_chain($domain,$group)]} {
+      dict lappend by_group $group $root
+    }
+  }
+  set ::ladder_levels [dict create]
+  dict for {group members} $by_group {
+    if {[llength $members] < $::ladder_min_roots} {
+      continue
+    }
+
+    # Take each root's rung from its need, earlier rungs taking the overflow
+    set levels [dict create]
+    foreach root $members {
+      set name [dict get $root name]
+      set need [expr {$target - [dict get $arrivals $name]}]
+      dict set levels $name [expr {max(0, int(floor($need / ($unit * $::ladder_stage_factor))) - $::ladder_reserve)}]
+    }
+    set levels [ladder_spread $levels]
+
+    # Build the rungs at the feed's end and move each root's chain onto its rung
+    set feed_end [$block findInst [lindex $::feed_chain($domain,$group) end]]
+    lassign [iterm_point [$feed_end findITerm X]] x y
+    set rungs [list [clock_output $feed_end]]
+    set height [tcl::mathfunc::max {*}[dict values $levels]]
+    for {set level 1} {$level <= $height} {incr level} {
+      set rung [add_clock_buffer clock_${domain}_${group}_rung$level $::delay_buffer $x $y [lindex $rungs end]]
+      lappend rungs [clock_output $rung]
+    }
+    set old_inputs {}
+    foreach root $members {
+      set name [dict get $root name]
+      set head [$block findInst [lindex $::root_chain($domain,$name) 0]]
+      set input [$head findITerm A]
+      lappend old_inputs [$input getNet]
+      move_loads [list $input] [lindex $rungs [dict get $levels $name]]
+    }
+    remove_unloaded_buffers $old_inputs
+    dict set ::ladder_levels $group $levels
+    dict set ::ladder_rungs $group $rungs
+  }
+
+  # Move roots that a rung makes late up a rung, a few times
+  for {set pass 0} {$pass < 3} {incr pass} {
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [root_arrivals $roots]
+    set moved 0
+    dict for {group levels} $::ladder_levels {
+      set rungs [dict get $::ladder_rungs $group]
+      dict for {name level} $levels {
+        if {$level > 0 && [dict get $arrivals $name] > $target &&
+            ![ladder_full [ladder_counts $levels] [expr {$level - 1}]]} {
+          set head [$block findInst [lindex $::root_chain($domain,$name) 0]]
+          move_loads [list [$head findITerm A]] [lindex $rungs [expr {$level - 1}]]
+          dict set levels $name [expr {$level - 1}]
+          incr moved
+        }
+      }
+      dict set ::ladder_levels $group $levels
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  dict for {group levels} $::ladder_levels {
+    puts [format "Clock %s group %s: a ladder of %d rungs for %d roots" $domain $group \
+      [expr {[llength [dict get $::ladder_rungs $group]] - 1}] [dict size $levels]]
+  }
+}
+
+# Spread roots over rungs so that no rung drives more than the set number of roots
+# Roots beyond that number move to the rung below, which is earlier, or when
+# the first rung is full, to the nearest later rung with room.
+proc ladder_spread {levels} {
+  set count [dict create]
+  foreach name [lsort -command [list ladder_order $levels] [dict keys $levels]] {
+    set level [dict get $levels $name]
+    while {$level > 0 && [ladder_full $count $level]} {
+      incr level -1
+    }
+    while {[ladder_full $count $level]} {
+      incr level
+    }
+    dict incr count $level
+    dict set levels $name $level
+  }
+  return $levels
+}
+
+proc ladder_full {count level} {
+  return [expr {[dict exists $count $level] && [dict get $count $level] >= $::ladder_taps}]
+}
+
+proc ladder_counts {levels} {
+  set count [dict create]
+  foreach level [dict values $levels] {
+    dict incr count $level
+  }
+  return $count
+}
+
+proc ladder_order {levels first second} {
+  return [expr {[dict get $levels $second] - [dict get $levels $first]}]
+}
+
+# Remove buffers left with no loads, and their output nets
+proc remove_unloaded_buffers {nets} {
+  foreach net [lsort -unique $nets] {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || [llength [input_iterms $net]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    puts "Clock: removed [$inst getName] with no loads"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
 }
 
 # Size the first two delay buffers of each root's chain to bring it nearest the target
@@ -804,6 +940,7 @@ proc report_domain_clock {stage domain port macro_pins label side} {
 # Write the buffers of each tree by kind
 proc report_tree_buffers {stage} {
   set counts [dict create]
+  set areas [dict create]
   foreach inst [[block_db] getInsts] {
     set name [$inst getName]
     if {![is_buffer $inst]} {
@@ -814,6 +951,8 @@ proc report_tree_buffers {stage} {
     } elseif {[regexp {^clock_([a-z]+)_(trunk|spine|tap|partition)} $name -> domain kind]} {
     } elseif {[regexp {^clock_([a-z]+)_.*_feed_} $name -> domain]} {
       set kind feed
+    } elseif {[regexp {^clock_([a-z]+)_.*_rung[0-9]+$} $name -> domain]} {
+      set kind rung
     } elseif {[regexp {^clock_([a-z]+)_gate[0-9]+_(drive|direct)} $name -> domain kind]} {
     } elseif {[regexp {^clock_([a-z]+)_.*_(root|split)} $name -> domain kind]} {
       set kind chain
@@ -826,11 +965,19 @@ proc report_tree_buffers {stage} {
       continue
     }
     dict incr counts "$domain $kind"
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    dict set areas "$domain $kind" [expr {[dict exists $areas "$domain $kind"] ? [dict get $areas "$domain $kind"] + $area : $area}]
   }
-  set lines [list "$stage clock tree buffers by domain and kind"]
+  set lines [list "$stage clock tree buffers by domain and kind" [format "  %-20s %5s %10s" kind count "area um2"]]
+  set total_count 0
+  set total_area 0.0
   foreach key [lsort [dict keys $counts]] {
-    lappend lines [format "  %-20s %5d" $key [dict get $counts $key]]
+    lappend lines [format "  %-20s %5d %10.1f" $key [dict get $counts $key] [dict get $areas $key]]
+    incr total_count [dict get $counts $key]
+    set total_area [expr {$total_area + [dict get $areas $key]}]
   }
+  lappend lines [format "  %-20s %5d %10.1f" total $total_count $total_area]
   set out [open [file join $::report_dir $stage.tree_buffers.txt] w]
   puts $out [join $lines "\n"]
   close $out
