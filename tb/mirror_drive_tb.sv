@@ -264,6 +264,8 @@ module mirror_drive_tb;
   int           ahb_result_waits [int];
   longint       ahb_result_address_edge [int];
   longint       ahb_result_end_edge [int];
+  string        ahb_result_shape [int];
+  string        data_shape = "";
   bit           seen_ready = 1'b1;
   bit           seen_resp = 1'b0;
   logic [31:0]  seen_rdata = 32'd0;
@@ -308,6 +310,7 @@ module mirror_drive_tb;
       ahb_result_waits[request.id] = waits;
       ahb_result_address_edge[request.id] = request.address_edge;
       ahb_result_end_edge[request.id] = fabric_edge;
+      ahb_result_shape[request.id] = (data_valid && data_phase.id == request.id) ? data_shape : "";
     end
   endfunction
 
@@ -358,6 +361,11 @@ module mirror_drive_tb;
 
     // Outcome of the edge that just passed
     accepted = hresetn && hresetn_at_edge && seen_ready;
+
+    // Log hreadyout and hresp at each edge of the data phase
+    if (data_valid) begin
+      data_shape = {data_shape, (data_shape == "") ? "" : " ", seen_ready ? "1" : "0", seen_resp ? "1" : "0"};
+    end
     if (!hresetn || !hresetn_at_edge) begin
       if (data_valid || address_valid) begin
         ahb_flush();
@@ -375,6 +383,7 @@ module mirror_drive_tb;
       data_valid = address_valid && address_phase.trans[1];
       data_phase = address_phase;
       data_phase.address_edge = fabric_edge;
+      data_shape = "";
       data_waits = 0;
       if (address_valid && !address_phase.trans[1]) begin
         ahb_complete(address_phase, RESP_OKAY, 32'd0, 0);
@@ -469,9 +478,10 @@ module mirror_drive_tb;
     end
   endfunction
 
-  // Wait for a transfer and give the hclk edges that ended its address and data phases
-  task automatic ahb_wait_edges(int id, output int resp, output logic [31:0] rdata, output int waits,
-                                output longint address_edge, output longint end_edge);
+  // Wait for a transfer and give the hclk edges that ended its address and data phases.
+  // The shape lists hreadyout and hresp as two digits for each edge of the data phase.
+  task automatic ahb_wait_shape(int id, output int resp, output logic [31:0] rdata, output int waits,
+                                output longint address_edge, output longint end_edge, output string shape);
     while (!ahb_result_resp.exists(id)) begin
       @(negedge hclk);
     end
@@ -480,11 +490,19 @@ module mirror_drive_tb;
     waits = ahb_result_waits[id];
     address_edge = ahb_result_address_edge[id];
     end_edge = ahb_result_end_edge[id];
+    shape = ahb_result_shape[id];
     ahb_result_resp.delete(id);
     ahb_result_data.delete(id);
     ahb_result_waits.delete(id);
     ahb_result_address_edge.delete(id);
     ahb_result_end_edge.delete(id);
+    ahb_result_shape.delete(id);
+  endtask
+
+  task automatic ahb_wait_edges(int id, output int resp, output logic [31:0] rdata, output int waits,
+                                output longint address_edge, output longint end_edge);
+    string shape;
+    ahb_wait_shape(id, resp, rdata, waits, address_edge, end_edge, shape);
   endtask
 
   task automatic ahb_wait(int id, output int resp, output logic [31:0] rdata, output int waits);
@@ -1351,6 +1369,7 @@ module mirror_drive_tb;
         ahb_result_waits.delete();
         ahb_result_address_edge.delete();
         ahb_result_end_edge.delete();
+        ahb_result_shape.delete();
       end
     end
   end
@@ -3151,33 +3170,109 @@ module mirror_drive_tb;
     return (offset > 0) ? $sformatf("A+%0d", offset) : $sformatf("A-%0d", -offset);
   endfunction
 
-  // Judge a CAL_DATA write whose address phase ended at edge A. The edge that
-  // took it is two edges before its response ends, and its response must be
-  // ERROR exactly when core_rst_n fell before that edge.
-  function automatic void judge_cal_write(string what, int resp, longint address_edge, longint end_edge, bit room,
-                                          longint fall_edge, output longint take_edge);
+  // Give hreadyout and hresp at edges A + 1 onwards for a write that has
+  // the given wait states, then OKAY or the two ERROR cycles
+  function automatic string cal_write_shape(longint waits, bit error);
+    string shape;
+    shape = "";
+    for (longint edge_index = 0; edge_index < waits; edge_index++) begin
+      shape = {shape, "00 "};
+    end
+    return error ? {shape, "01 11"} : {shape, "10"};
+  endfunction
+
+  // Judge a CAL_DATA write whose address phase ended at edge A. The fabric's
+  // copy of core_rst_n shows a fall after edge F from edge F + 3, and a rise
+  // after edge R up to edge R + 2. A write that meets the copy in reset at A
+  // is not taken. With room it is taken at A. With a full FIFO the edge at
+  // which room appears is not seen at the ports, so the edge that took the
+  // write is found from the end of its response. An ERROR that ends two edges
+  // after the copy shows the reset looks the same whether the write was still
+  // waiting there or was taken one edge before.
+  function automatic void judge_cal_write(string what, int resp, longint address_edge, longint end_edge, string shape,
+                                          bit room, longint restart_edge, longint fall_edge, longint release_edge,
+                                          output string outcome);
+    bit error;
     bit expect_error;
+    bit copy_in_reset;
+    longint shown_edge;
+    longint take_edge;
+    longint waits;
     string expected;
-    take_edge = end_edge - 2;
+    string seen;
+    string fell;
+
+    outcome = "no response";
     if (resp == RESP_ABORTED) begin
       fail($sformatf("%s: no response", what));
       return;
     end
-    if (take_edge < address_edge) begin
-      expected = room ? "A+2" : "A+2 or later";
-      fail($sformatf("%s: %s ended at edge %s without a wait state, expected at %s", what, response_name(resp),
-                     edge_name(end_edge - address_edge), expected));
+    error = (resp == RESP_ERROR);
+    seen = $sformatf("%s ended at edge %s, hreadyout and hresp %s at edges A+1 to %s", response_name(resp),
+                     edge_name(end_edge - address_edge), shape, edge_name(end_edge - address_edge));
+    shown_edge = fall_edge + 3;
+    fell = $sformatf("core_rst_n fell in the cycle ending at edge %s", edge_name(fall_edge + 1 - address_edge));
+    copy_in_reset = address_edge >= shown_edge && (release_edge < fall_edge || address_edge <= release_edge + 2);
+
+    // Refused while the copy shows the reset
+    if (copy_in_reset) begin
+      outcome = "not taken, ERROR";
+      expected = cal_write_shape(0, 1'b1);
+      if (!error || shape != expected) begin
+        fail($sformatf("%s: %s; %s and its copy shows the reset at edge A, so the write must end ERROR at edge A+2, with %s",
+                       what, seen, fell, expected));
+      end
+      return;
+    end
+
+    // Taken at edge A with room
+    if (room) begin
       take_edge = address_edge;
-    end else if (room && take_edge != address_edge) begin
-      fail($sformatf("%s: %s ended at edge %s with room in the FIFO, expected at A+2", what, response_name(resp),
-                     edge_name(end_edge - address_edge)));
+      expect_error = fall_edge < take_edge;
+      outcome = $sformatf("taken at edge A, %s", response_name(resp));
+      expected = cal_write_shape(1, expect_error);
+      if (error != expect_error || shape != expected) begin
+        fail($sformatf("%s: %s; %s, so a write taken at edge A must end %s at edge %s, with %s", what, seen, fell,
+                       response_name(expect_error ? RESP_ERROR : RESP_OKAY), expect_error ? "A+3" : "A+2", expected));
+      end
+      return;
+    end
+
+    // Still waiting when the copy shows the reset
+    if (error && end_edge == shown_edge + 2) begin
+      outcome = $sformatf("not taken before edge %s, ERROR", edge_name(shown_edge - address_edge));
+      expected = cal_write_shape(shown_edge - address_edge, 1'b1);
+      if (shape != expected) begin
+        fail($sformatf("%s: %s; %s, so a write still waiting at edge %s must end ERROR at edge %s, with %s", what, seen,
+                       fell, edge_name(shown_edge - address_edge), edge_name(shown_edge + 2 - address_edge), expected));
+      end
+      return;
+    end
+
+    // Taken at an edge found from the end of the response
+    take_edge = end_edge - (error ? 3 : 2);
+    outcome = $sformatf("taken at edge %s, %s", edge_name(take_edge - address_edge), response_name(resp));
+    if (take_edge < address_edge) begin
+      fail($sformatf("%s: %s, expected the end at edge %s or later", what, seen, error ? "A+3" : "A+2"));
+      return;
+    end
+    if (take_edge >= shown_edge) begin
+      fail($sformatf("%s: %s; %s, so a write still waiting at edge %s is never taken and must end ERROR at edge %s", what,
+                     seen, fell, edge_name(shown_edge - address_edge), edge_name(shown_edge + 2 - address_edge)));
+      return;
+    end
+    if (take_edge <= restart_edge) begin
+      fail($sformatf("%s: %s, so taken at edge %s, but the full FIFO could not drain before edge %s", what, seen,
+                     edge_name(take_edge - address_edge), edge_name(restart_edge + 1 - address_edge)));
+      return;
     end
     expect_error = fall_edge < take_edge;
-    expected = expect_error ? response_name(RESP_ERROR) : response_name(RESP_OKAY);
-    if ((resp == RESP_ERROR) != expect_error) begin
-      fail($sformatf("%s: %s for a write taken at edge %s, core_rst_n fell in the cycle ending at edge %s; expected %s",
-                     what, response_name(resp), edge_name(take_edge - address_edge), edge_name(fall_edge + 1 - address_edge),
-                     expected));
+    waits = take_edge - address_edge + 1;
+    expected = cal_write_shape(waits, expect_error);
+    if (error != expect_error || shape != expected) begin
+      fail($sformatf("%s: %s; %s, so a write taken at edge %s must end %s at edge %s, with %s", what, seen, fell,
+                     edge_name(take_edge - address_edge), response_name(expect_error ? RESP_ERROR : RESP_OKAY),
+                     edge_name(take_edge - address_edge + (expect_error ? 3 : 2)), expected));
     end
   endfunction
 
@@ -3205,10 +3300,12 @@ module mirror_drive_tb;
     logic [31:0] value;
     longint address_edge;
     longint end_edge;
-    longint take_edge;
+    string outcome;
     longint edge_a;
     longint base;
     bit filler_wrong;
+    string shape;
+    longint restart_edge;
 
     partition = trial % 4;
     fill = full ? "full" : "with room";
@@ -3244,6 +3341,7 @@ module mirror_drive_tb;
     @(negedge hclk);
     base = fabric_edge;
     edge_a = base + 8;
+    restart_edge = base;
     fork
       ahb_at_edge(8, base, REG_CAL_DATA, 1'b1, cal_word(trial, load_lane(partition, 8), load_cycle(8)), id);
       begin
@@ -3251,6 +3349,9 @@ module mirror_drive_tb;
           @(negedge hclk);
         end
         #(fabric_period / 2.0 + (after ? 1.0 : -1.0));
+        if (core_clock_held) begin
+          restart_edge = fabric_edge;
+        end
         core_clock_held = 1'b0;
         pulse_resets(1'b1, 1'b0, 1'b0, 100.0);
       end
@@ -3258,6 +3359,7 @@ module mirror_drive_tb;
         while (fabric_edge < edge_a + CAL_RESTART_CYCLE) begin
           @(negedge hclk);
         end
+        restart_edge = fabric_edge;
         core_clock_held = 1'b0;
       end
     join
@@ -3271,22 +3373,24 @@ module mirror_drive_tb;
     #(0.01);
     if (!ahb_result_resp.exists(id)) begin
       fail($sformatf("%s: write still waiting at hclk edge %0d after core_rst_n rose", what, access_edge - 1));
-      ahb_wait_edges(id, resp, rdata, waits, address_edge, end_edge);
-      judge_cal_write(what, resp, address_edge, end_edge, !full, core_fall_fabric_edge, take_edge);
+      ahb_wait_shape(id, resp, rdata, waits, address_edge, end_edge, shape);
+      judge_cal_write(what, resp, address_edge, end_edge, shape, !full, restart_edge, core_fall_fabric_edge,
+                      core_release_fabric_edge, outcome);
       wait_fabric(10);
       return;
     end
-    ahb_wait_edges(id, resp, rdata, waits, address_edge, end_edge);
+    ahb_wait_shape(id, resp, rdata, waits, address_edge, end_edge, shape);
     if (address_edge != edge_a) begin
       fail($sformatf("%s: bench put the write on edge %s", what, edge_name(address_edge - edge_a)));
     end
-    judge_cal_write(what, resp, address_edge, end_edge, !full, core_fall_fabric_edge, take_edge);
+    judge_cal_write(what, resp, address_edge, end_edge, shape, !full, restart_edge, core_fall_fabric_edge,
+                    core_release_fabric_edge, outcome);
     if (resp == RESP_ERROR) begin
       errors++;
     end else if (resp == RESP_OKAY) begin
       okays++;
     end
-    result = $sformatf("%s: taken at edge %s, %s", what, edge_name(take_edge - address_edge), response_name(resp));
+    result = $sformatf("%s: %s", what, outcome);
 
     // Access the bus at hclk edge 2 or 3 after the reset, where the table puts its end
     value = 32'h500 + trial;
@@ -3295,7 +3399,7 @@ module mirror_drive_tb;
     end else begin
       ahb_first_cycle(REG_COL_ORIGIN, 1'b1, value, id);
     end
-    ahb_wait_edges(id, resp, rdata, waits, address_edge, end_edge);
+    ahb_wait_shape(id, resp, rdata, waits, address_edge, end_edge, shape);
     if (address_edge != core_release_fabric_edge + access_edge) begin
       fail($sformatf("%s: bench put the access on hclk edge %0d after the reset", what, address_edge - core_release_fabric_edge));
     end
@@ -3316,8 +3420,8 @@ module mirror_drive_tb;
         reg_check(REG_COL_ORIGIN, value, 32'hFFFF_FFFF, {what, ": COL_ORIGIN written at hclk edge 3 after the reset"});
       end
       2: begin
-        judge_cal_write({what, ": CAL_DATA write at hclk edge 2 after the reset"}, resp, address_edge, end_edge, 1'b1,
-                        core_fall_fabric_edge, take_edge);
+        judge_cal_write({what, ": CAL_DATA write at hclk edge 2 after the reset"}, resp, address_edge, end_edge, shape,
+                        1'b1, restart_edge, core_fall_fabric_edge, core_release_fabric_edge, outcome);
         expect_errors(32'd0, {what, ": CAL_DATA write at hclk edge 2 after the reset"});
       end
       default: begin
