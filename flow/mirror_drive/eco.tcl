@@ -66,8 +66,11 @@ foreach inst [[block_db] getInsts] {
 
 # Trim the clock roots again on the extracted routes
 # The roots were balanced on placement estimates, and the routes move them. The
-# repairs below then see the trimmed clocks. The edits leave the timer's
-# parasitics out of step, so every net is estimated again and the SPEF read over it.
+# repairs below then see the trimmed clocks. The incremental global route starts
+# first, since it routes only the nets made after its start. The edits leave the
+# timer's parasitics out of step, so every net is estimated again and the SPEF
+# read over it.
+global_route -start_incremental
 source [file join $flow_dir mirror_drive clock_trim.tcl]
 report_core_clock 6_3_untrimmed slow late [file join $partition_views ${partition}_slow.lib]
 trim_clock_roots 6_3_eco
@@ -89,7 +92,6 @@ read_spef -corner fast [file join $build_dir 6_2_drt_fast.spef]
 # the SRAM inputs' slew limit binds at the fast corner.
 set fast_wire_resistance 6.31424e-4
 set fast_wire_capacitance [expr {8.57431e-5 * [dict get $kit_rc_scale fast]}]
-global_route -start_incremental
 repair_with_scan_enable_free $scan_enable_port 0 {
   repair_with_scan_enable_free $test_mode_port 0 {
     repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin

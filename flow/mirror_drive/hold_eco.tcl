@@ -28,7 +28,9 @@ foreach inst [[block_db] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair hold at both corners
+# Repair slew and load again, then hold at both corners
+# The ECO's reroute moves coupling onto nets that it did not touch, which took
+# one SRAM output a fraction over its load limit.
 # As in the ECO before, the nets that the repair changes are estimated at the fast
 # corner with Metal4's resistance and Metal5's capacitance at the fast SPEF's
 # scale, so that the repair does not count on wire delay that the reroute drops.
@@ -43,6 +45,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 global_route -start_incremental
 repair_with_scan_enable_free $scan_enable_port 0 {
   repair_with_scan_enable_free $test_mode_port 0 {
+    repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
     repair_timing -hold -hold_margin $routed_hold_margin
   }
 }
