@@ -103,3 +103,48 @@ Second review
      - serious
      - A synchronized copy of ``hresetn`` in the core domain aborts the load, clears the half word and the FIFO's core side, and resets the core end of the register handshake. The core reset does the same to the fabric end.
      - Bench run ``reset_fabric``, which restarts the load and checks every code.
+
+Third review
+------------
+
+The third review read the first signed-off layouts and their records against the requirements. Figures in this table come from the records named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - A ``CAL_DATA`` write stalled on a full FIFO got OKAY when ``core_rst_n`` fell one cycle before room appeared, and its word was then cleared with the FIFO. A write with room in the two cycles before the fabric's copy showed the reset was also taken with OKAY.
+     - serious
+     - A ``CAL_DATA`` write is answered two edges after the edge that took it, and the answer is ERROR when the core reset fell before that edge. This costs one wait state a word. The interface states the rule once, under AHB-Lite.
+     - Bench run ``cal_reset``: the reset in each cycle of a stalled write and around a write with room, and an access in the first cycles after each reset. It fails on the frozen RTL.
+   * - T2
+     - The top's tree carried 761 delay buffers in 101 roots, each root holding its own copy of the delay that matches the partition's insertion below the row tap. That delay was common to no two roots, so 5% OCV acted on all of it between any two roots, and the top's own leaves spread 0.41 ns against the plan's 0.15 ns share.
+     - moderate
+     - Each group's roots hang on a ladder of delay buffers at the group's place and share their delay up to the rung they leave at. The roots are trimmed again on the extracted routes.
+     - Top clock tree record: buffers, clock power, leaf spread, insertion and skew per instance, fast hold and hold-cell share before and after.
+   * - T3
+     - Flat fast hold was +0.015 ns on the link domain's SRAM data inputs. The repair on the extracted routes aimed at 0.1 ns, and the reroute took most of it.
+     - moderate
+     - The repair estimates the nets it changes with a light fast-corner wire, and a final hold ECO stage extracts the ECO's routes, repairs, reroutes and stops below its margin.
+     - Top hold record, and flat timing at the fast corner.
+   * - T4
+     - The kit's antenna deck counts a driver that only a higher metal joins as a diode, so nets across the partition's edge were never judged.
+     - moderate
+     - The stricter copy of the deck runs within ``make signoff`` on both levels' GDS. The last antenna repair works to a 15% margin, because OpenROAD reads an SRAM input's ratio low.
+     - Own check ``own-antenna-strict`` on both levels.
+   * - T5
+     - The README called the pending list empty while a row stood, the plan called the polynomial exact where a term truncates, and two skew figures named no run.
+     - minor
+     - The documents were corrected, and every figure names the run that made it.
+     - None beyond reading. The README's figures come from the clean sign-off run.
+   * - T6
+     - Eight mutants survived the bench.
+     - minor
+     - A directed test was tried for each. None of the eight can be shown at the top's ports, and the reasons are listed. The design is not changed to kill a mutant.
+     - Sign-off ``mutants`` on both levels, and the mutant tables of the sign-off records.

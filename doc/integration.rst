@@ -1,14 +1,51 @@
 Integration notes
 =================
 
-The lane partition ``lane_quad`` is hardened once and placed four times in the top, as ``u_quad0`` to ``u_quad3``. Its link inputs arrive on the west edge from the top's launch registers, and its codes leave on the east edge to the top's capture registers. The one clock port, ``clk``, carries the top's core clock.
+The lane partition ``lane_quad`` is hardened once and placed four times in the top, as ``u_quad0`` to ``u_quad3``. Its link inputs arrive on the west edge from the top's launch registers, and its codes leave on the east edge to the top's capture registers. The one clock port, ``clk``, carries the top's core clock. You receive both levels as layouts, netlists, parasitics and constraints, and the partition also as an abstract and timing views.
+
+Unless a figure names another run, it was measured on the layouts of commit c48d20b.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the partition to its views, then the top on those views, and copies every view into ``build/handoff/``. It then writes ``MANIFEST.txt`` with the size and SHA-256 of each file, the commit and whether the checkout had local changes, the tool versions and the date, and ``SHA256SUMS`` for ``sha256sum -c``. The step fails and leaves the last hand-off in place if any view is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff/``
+     - Contents
+   * - ``lane_quad/lane_quad.gds``
+     - partition layout, with the kit's cells and SRAMs
+   * - ``lane_quad/lane_quad.lef``
+     - abstract, VDD and VSS pins on TopMetal1, signal pins on Metal3
+   * - ``lane_quad/lane_quad_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views from the routed layout and its parasitics, one corner per session, with no driving cell on ``clk``
+   * - ``lane_quad/lane_quad.v``
+     - partition netlist, without fill cells
+   * - ``lane_quad/lane_quad_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - partition parasitics, read at the top with ``read_spef -path u_quad<k>``
+   * - ``lane_quad/lane_quad_func.sdc``, ``lane_quad_shift.sdc``
+     - partition constraints with the port budgets
+   * - ``lane_quad/lane_quad_port_budgets.csv``
+     - the port budgets as the sign-off configuration gives them
+   * - ``mirror_drive/mirror_drive.gds``
+     - top layout, with the partitions' layouts read in
+   * - ``mirror_drive/mirror_drive.v``
+     - top netlist, with the four partitions as instances of ``lane_quad``
+   * - ``mirror_drive/mirror_drive_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - top parasitics
+   * - ``mirror_drive/mirror_drive_func.sdc``, ``mirror_drive_shift.sdc``
+     - top constraints
+
+Both levels' SDC files source the sign-off command's ``sdc.tcl``, which defines ``at_mean_arrival``, so you need it installed to read them. For flat timing, read both netlists with the top linked, the top's SPEF, and the partition's SPEF once for each instance. ``scripts/flat_timing.tcl`` and ``scripts/port_paths.tcl`` do this, one corner and mode per session.
 
 Partition port budgets
 ----------------------
 
-Every port path of the partition is registered at both ends, and both registers stand at the partition's edge. The top's link launch registers (E2) sit at the west pins, and the partition captures the link (E3) right behind them. The partition's code registers (E9) sit at the east pins, and the top captures the codes (E10) right beside them. Reset and BIST start come from registers of the top's control logic, and the BIST result leaves from registers of the partition. A port path is therefore a clock-to-output, a short route and a setup, completed in one cycle. The budgets give the outside and the inside half of the period each, which leaves both sides several nanoseconds to spare. One set of budgets serves all four instances.
+Every port path of the partition is registered at both ends, and both registers stand at the partition's edge. The top's link launch registers (E2) sit at the west pins, and the partition captures the link (E3) right behind them. The partition's code registers (E9) sit at the east pins, and the top captures the codes (E10) right beside them. Reset and BIST start come from registers of the top's control logic, and the BIST result leaves from registers of the partition. A port path is therefore a clock-to-output, a short route and a setup, completed in one cycle. The budgets give the outside and the inside half of the period each. One set of budgets serves all four instances.
 
-The delays count from the mean clock arrival at the partition's registers. The constraints set them with ``at_mean_arrival``, which refers to the ideal clock before the tree is built and to a register at the mean arrival after it. The top balances its launch and capture registers against the same arrival, because its leaves carry the partition's internal insertion (see Clock distribution in the Design plan).
+The delays count from the mean clock arrival at the partition's registers. The constraints set them with ``at_mean_arrival``, which refers to the ideal clock before the tree is built and to a register at the mean arrival after it. The top balances its launch and capture registers against the same arrival (see Clocking the partition).
 
 .. list-table:: Port budgets (ns, from the mean clock arrival)
    :header-rows: 1
@@ -46,70 +83,143 @@ The delays count from the mean clock arrival at the partition's registers. The c
      - held at 0
      - held at 1
 
-An input's maximum means that the top's path, from the clock at its launch register to the partition's pin, ends within 5.0 ns (20.0 ns in shift) at the slow corner with 5% derate. The minimum of 0.0 ns means that the partition closes hold by itself even for an input that changes at the clock edge, so the top needs no delay on these paths. An output's maximum leaves the top 5.0 ns from the pin to the setup of its capture register, and the partition reaches the pin within the rest of the cycle less the 0.3 ns setup uncertainty. The minimum of 0.0 ns promises only that an output does not change before the clock edge, so the top closes hold at its capture registers with the partition's clock-to-output as its margin.
+An input's maximum means that your path, from the clock at the launch register to the partition's pin, must end within 5.0 ns (20.0 ns in shift) at the slow corner with 5% derate. The minimum of 0.0 ns means that the partition closes hold by itself even for an input that changes at the clock edge, so you need no delay on these paths. An output's maximum leaves you 5.0 ns from the pin to the setup of your capture register, and the partition reaches the pin within the rest of the cycle less the 0.3 ns setup uncertainty. The minimum of 0.0 ns promises only that an output does not change before the clock edge, so you close hold at your capture registers with the partition's clock-to-output as the margin.
 
-``rst_n`` is timed as recovery and removal against the same budget. In ``shift`` the scan ports may come from pins on the far side of the top, which the 20 ns budget covers.
+``rst_n`` is timed as recovery and removal against the same budget. In ``shift`` the scan ports may come from pins on the far side of the top, which the 20 ns budget covers. The inputs are driven by ``sg13g2_buf_4`` and the clock port by ``sg13g2_buf_8``, the buffer of the top's row tap. Each output is loaded with 20 fF, a short route to one register.
 
-The inputs are driven by ``sg13g2_buf_4`` and the clock port by ``sg13g2_buf_8``, the buffer of the top's row tap. Each output is loaded with 20 fF, a short route to one register.
+The inside share was measured in flat timing of both levels with extracted parasitics and 5% derate (``make own-port-paths``). For an input it runs from the first pin inside the partition to its register's data pin, and for an output from the clock pin of the partition's register to the driver of the port's net. The net that crosses the edge is given apart, because its wire lies on both levels. Each range spans the early path at its low end and the late path at its high end, over all pins of the group.
 
-.. list-table:: Inside share of the ``func`` budgets after placement (slow corner, ideal clock, estimated wires)
+.. list-table:: Inside share of the link and code ports in ``func`` (ns)
    :header-rows: 1
 
-   * - Path
-     - Inside delay (ns)
-     - Budget (ns)
-   * - ``lk_valid`` to the pipeline enable register
-     - 0.91
-     - 5.0 less setup and uncertainty
-   * - ``bist_start`` to ``bist_fail``'s register
-     - 2.18
-     - 5.0 less setup and uncertainty
-   * - ``rst_n`` to the farthest lane register (recovery)
-     - 2.44
-     - 5.0 less recovery and uncertainty
-   * - clock to ``cd_strobe``
-     - 1.07
-     - 4.7
-   * - clock to ``bist_fail``
-     - 1.11
-     - 4.7
+   * - Instance
+     - ``lk_*`` slow
+     - ``cd_*`` slow
+     - ``lk_*`` fast
+     - ``cd_*`` fast
+     - Crossing net of ``lk_*``, slow
+   * - ``u_quad0``
+     - 0.009 to 0.484
+     - 0.512 to 1.410
+     - 0.007 to 0.174
+     - 0.201 to 0.494
+     - up to 0.808
+   * - ``u_quad1``
+     - 0.009 to 0.484
+     - 0.509 to 1.411
+     - 0.007 to 0.174
+     - 0.201 to 0.493
+     - up to 0.931
+   * - ``u_quad2``
+     - 0.008 to 0.484
+     - 0.508 to 1.417
+     - 0.007 to 0.174
+     - 0.200 to 0.494
+     - up to 0.888
+   * - ``u_quad3``
+     - 0.008 to 0.485
+     - 0.503 to 1.342
+     - 0.007 to 0.174
+     - 0.198 to 0.471
+     - up to 0.867
 
-Hand-off views
---------------
-
-``make handoff-lane_quad`` writes the partition's views into ``build/lane_quad/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``6_final.gds``
-     - layout, with the kit's cells and SRAMs
-   * - ``lane_quad.lef``
-     - abstract, with VDD and VSS pins on TopMetal1 and signal pins on Metal3
-   * - ``lane_quad_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views, each written in a session with only its corner loaded, from the routed database and its extracted parasitics, with no driving cell on ``clk``
-   * - ``6_final.v``
-     - netlist
-   * - ``6_final_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics for flat timing, read at the top with ``read_spef -path u_quad<k>``
-   * - ``1_synth.v``
-     - synthesized netlist
-
-The timing views carry the partition's clock insertion as the clock tree path of ``clk``: 1.165 to 1.391 ns at the slow corner. A view written with several corners loaded gets the slow corner's clock-to-output in its fast table and hides hold misses at the top, so each view has a session of its own.
+Each side has 4.7 ns of the cycle at the slow corner (5.0 ns less the 0.3 ns uncertainty). An input uses at most 1.42 ns of it ahead of its register's setup, even with the whole crossing net counted inside. An output uses at most 1.53 ns, which is the 1.417 ns above plus 0.11 ns for the latest register's clock after the mean arrival. The crossing net of a code output adds at most 0.038 ns. The same run found a worst setup slack of 6.449 ns on these paths (``u_quad1/lk_data[58]``, ``func``, slow) and a worst hold slack of 0.104 ns (``u_quad0/cd_code[23]``, ``func``, fast). ``shift`` gives the same hold slacks within 0.001 ns and 30 ns more setup slack.
 
 Clocking the partition
 ----------------------
 
-The top's row tap drives the partition's ``clk`` pin through a short chain of two buffers beside the pin. Every other root of the top's core tree is balanced to that pin's arrival plus the partition's internal insertion from its view (1.278 ns, the middle of the view's range), so that the top's registers and the partition's registers arrive together. Both ends of each link path therefore share the row tap.
+The top's row tap drives the partition's ``clk`` pin through a short chain of two buffers beside the pin. That pin is a root of the top's core tree whose sinks are taken to arrive one partition insertion after it. The top reads that insertion from the slow timing view, midway between its shortest and longest clock tree path (1.278 ns), and balances every other root of the core tree against it, so that the top's registers and the partition's registers arrive together. Both ends of each link and code path therefore share the row tap.
+
+.. list-table:: Partition clock insertion from ``clk`` (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Timing view, clock tree path
+     - Flat, late, each instance
+     - Flat, late, mean
+   * - slow
+     - 1.165 to 1.391
+     - 1.280 to 1.485
+     - 1.372 to 1.373
+   * - typ
+     - 0.740 to 0.886
+     - 0.812 to 0.940
+     - 0.868
+   * - fast
+     - 0.498 to 0.600
+     - 0.546 to 0.633
+     - 0.583 to 0.584
+
+The flat figures count from the output of the top's buffer that drives ``clk``, so they include the route to the pin and the real slew there, and lie about 0.1 ns above the view at the slow corner. The four instances agree within 0.002 ns. From ``core_clk``, the partitions' registers arrive at 3.728 to 3.964 ns at the slow corner, and the core skew over all four instances and every SRAM is 0.376 ns against the specification's 0.6 ns (``make own-clock-report``).
+
+Pins and supplies
+-----------------
+
+The partition's signal pins are on Metal3. The clock, reset, link and test inputs are on the west edge between 351 and 469 um from the bottom, with ``clk`` at 409.5 um, and the codes, BIST results and scan outputs are spread along the east edge. Its VDD and VSS pins are vertical TopMetal1 straps, 4 um wide at a 60 um pitch. The top connects them from its TopMetal2 straps by vias only.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - tile stream, with ``ts_clk`` at mid-height in a 300 um span
+     - Metal3
+   * - east
+     - ``dac<L>_code`` and ``dac<L>_load``, four channels beside each row, channel 0 southmost
+     - Metal3
+   * - south
+     - ``core_clk``, ``core_rst_n`` and ``flash`` at the centre, AHB-Lite on both sides of them, scan and test controls to the west, ``scan_out`` to the east
+     - Metal2
+   * - north
+     - none
+     -
+
+The top's grid is a core ring and straps on TopMetal1 and TopMetal2. Its VDD and VSS pins are the horizontal TopMetal2 straps, 4 um wide at a 60 um pitch, which run across the die. The specification's 3% static IR drop is shared between the levels, because their drops add.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - ``mirror_drive``
+     - 2.0%
+     - 0.157%
+     - ``signoff run --only power,ir`` with eight feed points on each net, two on each edge of the core ring
+   * - ``lane_quad``
+     - 1.0%
+     - 0.017%
+     - the partition's sign-off run, from ideal supplies at its pins
+
+Keep-out
+--------
+
+The 250 x 250 um northeast corner of the top, from (2400, 3400) to (2650, 3650) um, is kept for the process monitor and its quiet supply. It holds no cell, row, pin, wire or via below TopMetal2, under a hard placement blockage and routing obstructions on every lower layer, and the floorplan check in CI holds the placed top to this. Only the top's VDD and VSS grid crosses it, on TopMetal2. You place the monitor there and bring its quiet supply on TopMetal1 or below, apart from the top's VDD and VSS. The last row's DAC pins stop short of the keep-out, and ``u_quad3`` clears it without moving aside.
 
 Antennas across the edge
 ------------------------
 
-The abstract has no antenna data, so nets that cross the partition's edge can break the antenna rule in the assembled layout while the top's own check passes. The top's flow places an ``sg13g2_antennanp`` beside each partition input and beside each gate that a partition output drives before global routing.
+The abstract has no antenna data, so nets that cross the partition's edge can break the antenna rule in the assembled layout while the top's own check passes. The top's flow therefore places an ``sg13g2_antennanp`` beside each partition input and beside each gate that a partition output drives, before global routing. The kit's antenna deck passes most such nets, because it counts a driver that only a higher metal joins. A stricter copy of that deck runs on the top's GDS within ``make signoff``.
 
-Supplies
---------
+The strict antenna deck's figures on the layouts of commit c48d20b are not yet recorded here.
 
-The partition's VDD and VSS pins are TopMetal1 straps. The top connects them from its TopMetal2 straps with a macro grid of vias only. The partition's share of the static IR drop is 1.0% of the supply, and its sign-off run measured 0.017% from ideal supplies at its pins.
+Metal fill and density
+----------------------
+
+Neither level contains metal fill. The rows are filled with the kit's plain fill cells, and no density rule was checked at either level. Your fill and density run must therefore cover the whole die, the inside of each partition's outline included. The SPEF files were extracted without fill, so after fill you must extract again and rerun flat timing.
+
+Changes that need a new sign-off
+--------------------------------
+
+Do not change any of the following without signing off again at the level concerned and flat:
+
+* the partition's layout, abstract or timing views, or its placement (all four instances in R0 at the same x, with 40 um channels)
+* the top's core clock tree, in particular the row taps and the two buffers before each ``clk`` pin, whose balance depends on the partition's 1.278 ns insertion
+* the link launch and code capture registers beside the partition's pins, and the antenna diodes at its edge
+* the port budgets or the constraints of either level
+* the supply grid, its feed points and the connections to the partitions' TopMetal1 pins
+* the keep-out, beyond adding the monitor and its quiet supply below TopMetal2
+* any layout change after fill, without new extraction and flat timing

@@ -64,7 +64,7 @@ In ``shift`` the reset ports failed their crossing bound by 0.55 ns, because the
 Result
 ------
 
-Flat, with both levels' routed netlists and each instance's SPEF by its path (``scripts/clock_report.tcl``), over every flop and SRAM clock pin:
+Flat, with both levels' routed netlists and each instance's SPEF by its path (``scripts/clock_report.tcl``), over every flop and SRAM clock pin, on the first routed top (the layouts of commit 13b519a). The layouts of commit c48d20b, which signed off first, read 4.081 ns of insertion and 0.376 ns of skew over all 5,173 pins, and 0.376 ns over the top's own (``runs/excerpts/own_checks.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +101,31 @@ Flat, with both levels' routed netlists and each instance's SPEF by its path (``
      - 0.071
 
 Core insertion is within the specification's 5.1 ns and skew within its 0.6 ns. The top's own leaves and SRAM pins spread 0.41 ns against the plan's 0.15 ns share, because the roots were balanced on placement estimates and the routes differ from them. The lower half of the spine, for one, shares its channel with the trunk and routes 0.08 ns slower than the upper half. The tree carries 761 delay buffers and 378 chain buffers in 101 roots. A re-trim of the delay buffers on the extracted routes was not built.
+
+Shared delay and re-trim
+------------------------
+
+In that tree each root carried its own copy of the delay that brings it to the partition's arrival, below the row tap, so no two roots shared it and the 5% derate acted on all of it between any two roots. The roots of one group needed from 1 to 11 units of delay (row 0 west: 2.015 to 3.245 ns before balancing, against a target of 3.370 ns), and the group's feed could take only the smallest need, so the rest was repeated root by root.
+
+The tree now hangs each group's roots on a ladder of delay buffers at the group's place (``build_ladders`` in ``flow/mirror_drive/tree.tcl``). A root takes its input from the rung that matches its need less one unit, and keeps only the rest in its own chain. A rung drives the next rung and at most five roots, and a root that a rung makes late moves up a rung. On the same placement (commit c48d20b's ``4_place.odb``) the tree stage gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, slow corner
+     - Per-root delay
+     - Ladder
+   * - core delay buffers
+     - 761
+     - 336 and 44 rungs
+   * - fabric and link delay buffers
+     - 117
+     - 64 and 8 rungs
+   * - top's registers, late arrival
+     - 3.496 to 3.683 ns
+     - 3.489 to 3.651 ns
+   * - core insertion, skew
+     - 3.683 ns, 0.315 ns
+     - 3.651 ns, 0.284 ns
+
+The roots were balanced on placement estimates, and the routes moved them: on the extracted routes of that placement the root centres spread 3.711 to 4.072 ns. ``6_3_eco`` now trims the roots on the extracted routes before its repairs (``flow/mirror_drive/clock_trim.tcl``). It adds or removes whole delay buffers, or moves a root up a rung, until each root's centre lies within a unit of the domain's median, and then sizes the root's first two delay buffers, twice. A partition's centre takes its timing view's clock tree path with the 5% late derate, as flat timing sees it. The new delay buffers' nets must be made after the incremental global route starts, or they stay unrouted: the first clean run left 20 such nets open, which the sign-off ``routing``, ``lvs`` and ``parasitics`` checks and the own flat checks all caught.

@@ -12,18 +12,18 @@ CI runs it through `.ci/run`, which installs the Debian packages that it uses. I
 
 ## Status
 
-Both levels sign off. The whole sign-off run of `lane_quad` gives SIGNOFF PASS (28 checks pass, the rest have nothing to judge), and so does the whole run of `mirror_drive` (30 checks pass, levels among them), and every one of the project's own sign-off scripts passes on the final layouts. `signoff/pending` is empty. The figures below come from the layouts built from commit c48d20b (flow) with the RTL of commit a82488f; the top's power and IR checks were run again, and passed, with the pad ring's feed points that `signoff/mirror_drive.toml` now names. RTL freeze is declared at commit a82488f: later RTL changes need a reason from a report, a review or a failing test.
+Not signed off yet. One `make signoff` from a clean checkout of commit 5f79fee (build empty, 8 threads) gave SIGNOFF PASS on every check of `lane_quad` but `record`, whose rows had been cleared before the run, and on every check of `mirror_drive` but `electrical`, `levels` and `record`. Every own sign-off script passed on those layouts (`make own-checks`). `lane_quad` was then run again on the same layouts with `--record` and gives SIGNOFF PASS; its figures are in `runs/signoff.csv`. The top's repeat run with `--record` was not finished when this was written.
 
-What stays open, with the evidence in runs/:
+Open, with its figure:
 
-- Fast-corner hold is thin at the top: +0.015 ns flat and +0.041 ns at sign-off, on the link domain's SRAM data inputs. The repair on extracted routes aims at 0.1 ns and the reroute after it takes most of that.
-- The top's own leaves and SRAM pins spread 0.38 ns at the slow corner against the plan's 0.15 ns share, and the partition's tree 0.196 ns against its 0.2 ns share. The overall skew, 0.376 ns, is within the specification's 0.6 ns. The top's tree carries about 1,100 delay and chain buffers.
-- Both levels are well under their planned cell counts (9,673 and 6,480 against 16,000 and 13,000), and `POLY_W` cannot close the gap. The locked limits state 32,000 and 26,000 cells, twice the specification's figures; the size check passes against either.
-- The top's die keeps the plan's 2,650 x 3,650 um outline, so its placement density is 8%.
-- The bench gained tests for three counterexamples of the protocol models (a flash around a link reset, two core resets close together, a core reset during the BIST hold) after the whole sign-off runs. On that bench, design, bench, coverage, gatesim and mutants were run again on the top and pass; the other checks do not read the bench.
-- Eight mutants survive (three at the top, five in the partition). Each is explained in `runs/mirror_drive_signoff.rst` and `runs/lane_quad_signoff.rst`: no input that the specification allows at the top's ports can show them.
-- The kit's DRC ran without the density rules, and the SRAMs are black boxes to DRC and LVS. The stricter antenna deck of the closing notes was not run.
-- A CAL_DATA write that waits for FIFO room when a core reset asserts can still end OKAY, with its word lost. No bench run tests it.
+- `u_buffer.g_sram[1].u_ram.u_macro/B_DOUT[9]` loads 64.08 fF against its 64 fF limit at the slow corner (row in `signoff/pending`). The flow's timer reads the net near the limit but reports no violation, so neither repair_design nor a tighter load in the final hold stage buffered it.
+- Flat fast hold is +0.032 ns, inside the partition (`u_quad<k>/g_ram[1]`), the partition's own margin. The top's own paths hold +0.071 ns after the final hold stage, which repairs to 0.1 ns and loses 0.03 ns in its reroute.
+- The strict antenna deck leaves two SRAM data nets of the top at ratios 214.9 and 215.7, which stand under the 220 that may stand.
+- Eight mutants survive (three at the top, five in the partition). A directed test was tried for each and none can show them at the top's ports (`runs/mirror_drive_signoff.rst`, `runs/lane_quad_signoff.rst`).
+- The kit's DRC ran without the density rules, and the SRAMs are black boxes to DRC and LVS.
+- Release 1.0 was not made: `signoff run --release` was not run.
+
+RTL freeze was declared at commit a82488f. One RTL change followed, for a failing test: `rtl/ahb_slave.sv` at commit ba0d513 answers a CAL_DATA write two edges after taking it, so that a core reset that fell before the take gives ERROR (bench run `cal_reset`).
 
 ## Targets and results
 
