@@ -27,28 +27,20 @@ RTL freeze was declared at commit a82488f. One RTL change followed, for a failin
 
 ## Targets and results
 
-Slow corner is 1.08 V, 125 C with 5% OCV and maximum RC; fast is 1.32 V, -40 C with minimum RC. Flat figures read both levels' routed netlists, with each partition instance's SPEF by its path (`make own-checks`).
+Slow corner is 1.08 V, 125 C with 5% OCV and maximum RC. Fast is 1.32 V, -40 C with minimum RC. Every figure comes from the clean `make signoff` of commit 5f79fee. The flat figures read both levels' routed netlists, with each partition instance's SPEF read by its path (`make own-checks`).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, flat, all modes, slow | 0 ns or more | +0.233 ns (`func`), +5.028 ns (`shift`) | flat timing |
-| Hold, flat, all modes, slow and fast | 0 ns or more | +0.015 ns (fast), +0.135 ns (slow) | flat timing |
-| Hold on every `lk_*` and `cd_*` path of the four instances | 0 ns or more | +0.104 ns (fast), +0.418 ns (slow) | flat timing |
-| Core insertion to any flop or SRAM clock pin | 5.1 ns or less | 4.081 ns (slow) | clock report |
-| Core skew over all four instances and every SRAM | 0.6 ns or less | 0.376 ns (slow), 0.132 ns (fast) | clock report |
-| Link insertion from `ts_clk` | 3.5 ns or less | 1.792 ns (slow) | clock report |
-| Hold buffers over both levels | under 10% of standard-cell area | 2.26% | hold share |
+| Setup, flat, all modes, slow | 0 ns or more | +0.248 ns (`func`), +3.873 ns (`shift`) | flat timing |
+| Hold, flat, all modes, slow and fast | 0 ns or more | +0.032 ns (fast, inside the partition), +0.135 ns (slow) | flat timing |
+| Hold on every `lk_*` and `cd_*` path of the four instances | 0 ns or more | +0.099 ns (fast), +0.420 ns (slow) | flat timing |
+| Core insertion to any flop or SRAM clock pin | 5.1 ns or less | 4.156 ns (slow) | clock report |
+| Core skew over all four instances and every SRAM | 0.6 ns or less | 0.296 ns (slow), 0.133 ns (fast); the top's own 0.195 ns | clock report |
+| Link insertion from `ts_clk` | 3.5 ns or less | 1.804 ns (slow) | clock report |
+| Hold buffers over both levels | under 10% of standard-cell area | 2.40% | hold share |
 | Buffer read to code | 13 cycles or less | 11 | bench, `workload` |
-| Field | 1,024 cycles | 1,024 | bench, `workload` |
-| Reload after a flash | 1,100 cycles or less | 1,070 | bench, `workload` |
-| Static IR drop, partition | 1.0% | 0.017%, fed at its TopMetal1 pins | sign-off `ir` of `lane_quad` |
-| Static IR drop, top | 2.0% | 0.157%, fed at eight points of the ring on each net, two on each edge | sign-off `ir` of `mirror_drive` |
-| Partition utilization as the plan defines it | 52% | 51.7% | utilization |
-| Partition setup and hold, alone | 0 ns or more | +0.761 ns, +0.042 ns (fast) | sign-off `slack` of `lane_quad` |
-| Partition skew, alone | 0.2 ns (the plan's share) | 0.196 ns | sign-off `clocks` of `lane_quad` |
-| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS on `lane_quad` and on `mirror_drive` | `runs/excerpts/` |
-
-The cell counts at the first synthesis were 9,673 for the partition (planned 16,000) and 6,480 for the top (planned 13,000), with `POLY_W` at 20; `runs/lane_quad_sizing.rst` says why the parameter cannot close that gap.
+| Whole sign-off, `lane_quad` | SIGNOFF PASS | SIGNOFF PASS (record run on the clean layouts) | `signoff run --record` |
+| Whole sign-off, `mirror_drive` | SIGNOFF PASS | not met: `electrical` (64.08 fF against 64 fF, pending), `levels` and `record` in the clean run | `make signoff` |
 
 ## Tools
 
