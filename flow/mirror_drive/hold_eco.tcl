@@ -28,6 +28,66 @@ foreach inst [[block_db] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Buffer the SRAM outputs whose extracted load comes near their limit
+# The SRAM views give max_capacitance on each output bus, and OpenSTA does not
+# carry a bus's limit to its bits, so repair_design never sees those limits and
+# one 187 um output net ended 0.08 fF over its 64 fF. Each SRAM output net whose
+# slow-corner load, read from the extracted routes, is over macro_output_cap_fraction
+# of its bus's limit gets a buffer at the SRAM pin that drives all its loads.
+# Both settings stay in this stage, so that a change to them reruns it alone.
+set macro_output_cap_fraction 0.9
+set macro_output_buffer sg13g2_buf_4
+proc macro_output_cap_limits {macro} {
+  set handle [open [kit_macro_liberty $macro slow]]
+  set text [read $handle]
+  close $handle
+  set limits [dict create]
+  foreach {all bus group} [regexp -all -inline {bus\s*\(\s*(\w+)\s*\)\s*\{([^\}]*)} $text] {
+    if {[regexp {direction\s*:\s*output\s*;} $group] &&
+        [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $group -> limit]} {
+      dict set limits $bus $limit
+    }
+  }
+  if {![dict size $limits]} {
+    error "no output bus with max_capacitance read from the slow view of $macro"
+  }
+  return $limits
+}
+set macro_output_buffers 0
+set slow_scene [sta::find_scene slow]
+foreach macro $macros {
+  set limits [macro_output_cap_limits $macro]
+  foreach inst [[block_db] getInsts] {
+    if {[[$inst getMaster] getName] ne $macro} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set pin_name [[$iterm getMTerm] getName]
+      if {![regexp {^(\w+)\[\d+\]$} $pin_name -> bus] || ![dict exists $limits $bus]} {
+        continue
+      }
+      set limit [expr {[dict get $limits $bus] * 1e-12}]
+      set load [[get_nets [$net getName]] capacitance $slow_scene max]
+      if {$load <= $macro_output_cap_fraction * $limit} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      incr macro_output_buffers
+      insert_buffer -net [$net getName] -buffer_cell $macro_output_buffer -location [list $x $y] \
+        -buffer_name macro_out_buf$macro_output_buffers -net_name macro_out_net$macro_output_buffers
+      puts [format "Hold ECO: buffered %s/%s, %.2f fF against %.1f fF" \
+        [$inst getName] $pin_name [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+    }
+  }
+}
+puts "Hold ECO: $macro_output_buffers SRAM outputs buffered"
+
 # Repair slew and load again, then hold at both corners
 # The ECO's reroute moves coupling onto nets that it did not touch, which took
 # one SRAM output a fraction over its load limit.
