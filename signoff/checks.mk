@@ -97,7 +97,7 @@ own-antenna-strict:
 # Every check of a level, each run even when another fails
 OWN_CHECKS_lane_quad = own-utilization own-scan-shift-lane_quad own-antenna-strict-lane_quad
 OWN_CHECKS_mirror_drive = own-flat-timing own-clock-report own-clock-slew own-hold-share own-scan-shift own-xcheck \
-  own-antenna-strict
+  own-antenna-strict own-port-paths
 
 own-checks-%:
 	@failed=""; for check in $(OWN_CHECKS_$*); do \
@@ -225,7 +225,8 @@ test-own-antenna-strict:
 test-own-checks-ci: test-own-xcheck test-own-scan-shift test-own-hold-share test-own-utilization test-own-antenna-strict
 
 test-own-checks:
-	@failed=""; for test in test-own-checks-ci test-own-flat-timing test-own-clock-report test-own-clock-slew; do \
+	@failed=""; for test in test-own-checks-ci test-own-flat-timing test-own-clock-report test-own-clock-slew \
+	    test-own-port-paths; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$test || failed="$$failed $$test"; done; \
 	  if [ -n "$$failed" ]; then echo "bad-input tests failed:$$failed"; exit 1; fi; \
 	  echo "bad-input tests: every check failed as required"
