@@ -13,16 +13,19 @@ include signoff/checks.mk
 include flow/handoff.mk
 -include model/model.mk
 
-.PHONY: help ci lock bench mutants coverage early-all model-test signoff clean
+.PHONY: help ci lock bench mutants coverage early-all model-test signoff images clean
 
 help:
-	@echo "make ci               the checks that CI runs (README: Tests)"
+	@echo "make ci               the checks that CI runs (README: Test command)"
 	@echo "make bench            signoff lock, design and bench on both levels"
 	@echo "make coverage         signoff coverage on both levels"
 	@echo "make mutants          signoff mutants on the top"
 	@echo "make early-all        signoff --early on every level"
 	@echo "make model            Murphi models of the field-buffer protocol"
-	@echo "make signoff          every level to GDS, then the sign-off runs"
+	@echo "make handoff          both levels to GDS and every hand-off view in build/handoff"
+	@echo "make own-checks       the project's own sign-off scripts on the final layouts"
+	@echo "make signoff          every level to GDS, then the sign-off runs and own checks"
+	@echo "make images           small layout pictures for runs/images"
 
 # Checks that CI runs on every landing
 ci: bench coverage mutants model-test place-lane_quad check-floorplan-lane_quad test-check-floorplan-lane_quad check-floorplan-mirror_drive test-check-floorplan-mirror_drive early-all own-xcheck test-own-checks-ci
@@ -59,6 +62,11 @@ signoff:
 	  signoff run -j $(THREADS) signoff/mirror_drive.toml --out $(BUILD)/signoff/mirror_drive || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  exit $$status
+
+# Small layout pictures for runs/images from the final layouts' pictures
+images:
+	convert $(BUILD)/mirror_drive/reports/routed.png -resize 640x -colors 64 PNG8:runs/images/mirror_drive_routed.png
+	convert $(BUILD)/lane_quad/reports/routed.png -resize 800x -colors 64 PNG8:runs/images/lane_quad_routed.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -107,7 +107,7 @@ Second review
 Third review
 ------------
 
-The third review read the first signed-off layouts and their records against the requirements. Figures in this table come from the records named in the last column.
+The third review read the first signed-off layouts and their records against the requirements. T7 was found later, by the clean sign-off run that followed the fixes. Figures in this table come from the records named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +148,8 @@ The third review read the first signed-off layouts and their records against the
      - minor
      - A directed test was tried for each. None of the eight can be shown at the top's ports, and the reasons are listed. The design is not changed to kill a mutant.
      - Sign-off ``mutants`` on both levels, and the mutant tables of the sign-off records.
+   * - T7
+     - The clean sign-off run found one SRAM output (``u_buffer.g_sram[1]``, ``B_DOUT[9]``) loaded with 64.08 fF against its 64 fF limit at the slow corner. The SRAM views give that limit on the output bus, and OpenSTA does not carry a bus's limit to its bits, so the flow's repairs never saw it.
+     - minor
+     - The final hold stage reads each SRAM view's output bus limits and buffers, at the SRAM pin, every output net whose extracted slow-corner load is over 90% of its limit. It buffered two nets (64.89 and 59.35 fF as the flow extracts them).
+     - Sign-off ``electrical`` on the rebuilt top, and the clean sign-off run.

@@ -3,7 +3,7 @@ Integration notes
 
 The lane partition ``lane_quad`` is hardened once and placed four times in the top, as ``u_quad0`` to ``u_quad3``. Its link inputs arrive on the west edge from the top's launch registers, and its codes leave on the east edge to the top's capture registers. The one clock port, ``clk``, carries the top's core clock. You receive both levels as layouts, netlists, parasitics and constraints, and the partition also as an abstract and timing views.
 
-Unless a figure names another run, it was measured on the layouts of commit c48d20b.
+Unless a figure names another run, it was measured in the clean sign-off run of commit 52c68ce, which is release 1.0.
 
 Hand-off views
 --------------
@@ -100,30 +100,30 @@ The inside share was measured in flat timing of both levels with extracted paras
      - Crossing net of ``lk_*``, slow
    * - ``u_quad0``
      - 0.009 to 0.484
-     - 0.512 to 1.410
+     - 0.512 to 1.338
      - 0.007 to 0.174
-     - 0.201 to 0.494
-     - up to 0.808
+     - 0.200 to 0.471
+     - up to 0.849
    * - ``u_quad1``
-     - 0.009 to 0.484
-     - 0.509 to 1.411
-     - 0.007 to 0.174
-     - 0.201 to 0.493
-     - up to 0.931
-   * - ``u_quad2``
-     - 0.008 to 0.484
-     - 0.508 to 1.417
-     - 0.007 to 0.174
-     - 0.200 to 0.494
-     - up to 0.888
-   * - ``u_quad3``
      - 0.008 to 0.485
-     - 0.503 to 1.342
+     - 0.507 to 1.472
      - 0.007 to 0.174
-     - 0.198 to 0.471
-     - up to 0.867
+     - 0.199 to 0.510
+     - up to 0.861
+   * - ``u_quad2``
+     - 0.009 to 0.485
+     - 0.508 to 1.340
+     - 0.006 to 0.174
+     - 0.200 to 0.472
+     - up to 0.885
+   * - ``u_quad3``
+     - 0.009 to 0.484
+     - 0.502 to 1.320
+     - 0.007 to 0.174
+     - 0.198 to 0.466
+     - up to 0.852
 
-Each side has 4.7 ns of the cycle at the slow corner (5.0 ns less the 0.3 ns uncertainty). An input uses at most 1.42 ns of it ahead of its register's setup, even with the whole crossing net counted inside. An output uses at most 1.53 ns, which is the 1.417 ns above plus 0.11 ns for the latest register's clock after the mean arrival. The crossing net of a code output adds at most 0.038 ns. The same run found a worst setup slack of 6.449 ns on these paths (``u_quad1/lk_data[58]``, ``func``, slow) and a worst hold slack of 0.104 ns (``u_quad0/cd_code[23]``, ``func``, fast). ``shift`` gives the same hold slacks within 0.001 ns and 30 ns more setup slack.
+Each side has 4.7 ns of the cycle at the slow corner (5.0 ns less the 0.3 ns uncertainty). An input uses at most 1.37 ns of it ahead of its register's setup, even with the whole crossing net counted inside. An output uses at most 1.58 ns, which is the 1.472 ns above plus 0.11 ns for the latest register's clock after the mean arrival. The crossing net of a code output adds at most 0.037 ns. The same run found a worst setup slack of 6.951 ns on these paths (``u_quad1/cd_strobe``, ``func``, slow) and a worst hold slack of 0.094 ns (``u_quad0/cd_code[28]``, ``func``, fast). ``shift`` gives the same hold slacks within 0.001 ns and 30 ns more setup slack.
 
 Clocking the partition
 ----------------------
@@ -139,18 +139,18 @@ The top's row tap drives the partition's ``clk`` pin through a short chain of tw
      - Flat, late, mean
    * - slow
      - 1.165 to 1.391
-     - 1.280 to 1.485
-     - 1.372 to 1.373
+     - 1.281 to 1.485
+     - 1.373 to 1.374
    * - typ
      - 0.740 to 0.886
-     - 0.812 to 0.940
-     - 0.868
+     - 0.812 to 0.941
+     - 0.868 to 0.869
    * - fast
      - 0.498 to 0.600
      - 0.546 to 0.633
      - 0.583 to 0.584
 
-The flat figures count from the output of the top's buffer that drives ``clk``, so they include the route to the pin and the real slew there, and lie about 0.1 ns above the view at the slow corner. The four instances agree within 0.002 ns. From ``core_clk``, the partitions' registers arrive at 3.728 to 3.964 ns at the slow corner, and the core skew over all four instances and every SRAM is 0.376 ns against the specification's 0.6 ns (``make own-clock-report``).
+The flat figures count from the output of the top's buffer that drives ``clk``, so they include the route to the pin and the real slew there, and lie about 0.1 ns above the view at the slow corner. The four instances agree within 0.002 ns. The typical row's flat figures come from a run of the port path report at that corner on the same layouts (``runs/excerpts/port_paths_func_typ.txt``), since the sign-off run covers the slow and fast corners only. From ``core_clk``, the partitions' registers arrive at 3.889 to 4.160 ns at the slow corner, and the core skew over all four instances and every SRAM is 0.333 ns against the specification's 0.6 ns (``make own-clock-report``).
 
 Pins and supplies
 -----------------
@@ -187,8 +187,8 @@ The top's grid is a core ring and straps on TopMetal1 and TopMetal2. Its VDD and
      - Run
    * - ``mirror_drive``
      - 2.0%
-     - 0.157%
-     - ``signoff run --only power,ir`` with eight feed points on each net, two on each edge of the core ring
+     - 0.134%
+     - the sign-off ``ir`` check, with eight feed points on each net, two on each edge of the core ring
    * - ``lane_quad``
      - 1.0%
      - 0.017%
@@ -204,7 +204,7 @@ Antennas across the edge
 
 The abstract has no antenna data, so nets that cross the partition's edge can break the antenna rule in the assembled layout while the top's own check passes. The top's flow therefore places an ``sg13g2_antennanp`` beside each partition input and beside each gate that a partition output drives, before global routing. The kit's antenna deck passes most such nets, because it counts a driver that only a higher metal joins. A stricter copy of that deck runs on the top's GDS within ``make signoff``.
 
-The strict antenna deck's figures on the layouts of commit c48d20b are not yet recorded here.
+In the clean sign-off run the strict deck found no gate over a limit in the partition. In the top, no gate of a net that crosses the partition's edge is over a limit. Four gates of one net inside the top stand at a ratio of 215.3 against 200, within the 220 that may stand: ``net3318``, driven by ``place3318`` (``sg13g2_buf_4``), which joins ``A_DIN[7]`` and ``A_DIN[23]`` of the field-buffer SRAMs ``u_buffer.g_sram[0]`` and ``u_buffer.g_sram[4]``. Every SRAM input counts the SRAM's own pin metal, which OpenROAD's antenna check leaves out, so the flow repairs those nets to a 15% margin.
 
 Metal fill and density
 ----------------------

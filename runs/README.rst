@@ -96,3 +96,27 @@ Each row is a run that decided something. Setup figures are the worst slack at t
      - 0, DRC and LVS pass
      - 268,734
      - mirror_drive_signoff
+   * - shared delay per group, re-trim on extracted routes, final hold stage (first clean run, commit 5f79fee)
+     - mirror_drive
+     - GDS, whole sign-off
+     - +0.248 (flat)
+     - 0
+     - +0.135 / +0.032 (flat)
+     - 0
+     - 0, DRC and LVS pass
+     - 265,993
+     - mirror_drive_clock_tree, mirror_drive_hold, signoff_clean
+   * - SRAM outputs buffered near their load limit (clean run, commit 52c68ce, release 1.0)
+     - mirror_drive
+     - GDS, whole sign-off
+     - +0.152 (flat)
+     - 0
+     - +0.135 / +0.032 (flat)
+     - 0
+     - 0, DRC and LVS pass
+     - 265,910
+     - signoff_clean, release_1.0
+
+The first clean run failed sign-off on one SRAM output's load (64.08 fF against 64 fF). The second gave SIGNOFF PASS on both levels and on their release runs.
+
+The files in ``excerpts/`` come from the clean run of commit 52c68ce: the clock, flat timing and port path files are written by ``scripts/write_excerpts.sh`` from that run's build, and the sign-off, own check, release and hand-off files are lines copied from its logs and manifest. ``excerpts/c48d20b/`` keeps the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images`` from the final layouts' pictures of that run.

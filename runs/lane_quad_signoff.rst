@@ -1,7 +1,7 @@
 Partition sign-off
 ==================
 
-The partition was signed off with ``signoff run signoff/lane_quad.toml --record`` on its routed database, GDS and the top's bench. The verdict was SIGNOFF PASS: 28 checks passed, and frozen, rebuilt, levels, goals, faults and record had nothing to judge. The lines of that run are in ``runs/excerpts/lane_quad_signoff.txt`` and its figures in ``runs/signoff.csv``.
+The partition was first signed off with ``signoff run signoff/lane_quad.toml --record`` on the routed database and GDS of commit c48d20b, with the top's bench. The verdict was SIGNOFF PASS: 28 checks passed, and frozen, rebuilt, levels, goals, faults and record had nothing to judge. The lines of that run are in ``runs/excerpts/c48d20b/lane_quad_signoff.txt``. The clean sign-off run that followed the later fixes is recorded in ``runs/signoff_clean.rst``, and its figures are in ``runs/signoff.csv``.
 
 .. code-block:: text
 
@@ -20,20 +20,28 @@ Not checked by that run: the inside of the kit's SRAMs (black boxes to DRC and L
 Mutants
 -------
 
-The draw caught 29 of 30 over all modules and 16 of 20 in control logic after the bench gained its BIST access-order monitor. The survivors, each with the reason that no test at the top's ports can show it:
+In the clean sign-off run (``runs/signoff_clean.rst``) the draw caught 29 of 30 over all modules and 16 of 20 in control logic. The bench drives the partition only where it stands in the top. One directed test was written for each survivor, from the interface specification, and run on the clean RTL and on the mutant, applied by hand and as the sign-off command's own mutated netlist. Each test passes on both, so none was added to the bench.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it survives
-   * - ``lane_quad.sv``: load beats past 2,048 not ignored
-     - the top always sends exactly 2,048 load beats after ``lk_first``
-   * - ``lane_quad.sv``: pixel beats past 1,024 not ignored
-     - the top always sends exactly 1,024 pixel beats after ``lk_first``
-   * - ``march_bist.sv``: ``check_group`` forced low after start
-     - the partition's result moves by one cycle, and the top reads it about 10 cycles later, when the field-buffer engine ends
+     - Directed test tried
+     - Why no test at the top's ports shows it
+   * - ``lane_quad.sv``: ``load_open`` ignores the end of the load count (beats past 2,048 taken)
+     - a core reset after word 2,600 of a calibration load, a full reload and field, then a fabric reset after word 3,000 of a reload and a second field
+     - the top's loader sends exactly 2,048 beats after each ``lk_first``, and a core reset clears the loader with the partition, so no beat past 2,048 or before ``lk_first`` ever reaches it
+   * - ``lane_quad.sv``: ``field_open`` with ``link_first`` stuck at 1 (beats past 1,024 taken)
+     - a field aborted by ``ts_rst_n`` after read 700, two fields back to back, then a core reset after read 300, a reload and a field
+     - the same holds for pixel beats, of which at most 1,024 follow each ``lk_first``
+   * - ``march_bist.sv``: ``check_group`` forced low at start
+     - a fault written only by the last element's w0 at the top address of every SRAM, so that only the final read sees it, then a clean run
+     - the partition's march ends a cycle early, but its fail and done still change on the same edge, and the field-buffer engine finishes at least nine cycles after every partition, so the top's BIST result and end are unchanged
    * - ``march_bist.sv``: ``mem_read`` not cleared at start
-     - ``mem_read`` is already 0 whenever a start arrives, since the top never restarts a running BIST
+     - core resets 2,503, 5,001 and 9,377 cycles into BIST, each followed by a status read and a new BIST, one of them over calibration faults
+     - a start never arrives while a march runs, because the grant is refused, and ``mem_read`` is already 0 whenever a start does arrive
    * - ``march_bist.sv``: ``done`` never reset
-     - it shows only on the partition's ``bist_done`` pin, which the top reads only after ``bist_start`` has cleared it
+     - a core reset right after a clean BIST and after a failing one, a status read, then BIST over calibration faults and a clean BIST
+     - the partition's ``bist_done`` then stays high for 178 cycles after the reset, but the top's BIST status is reset with the core domain, and the top counts a partition's done only after it has seen it low in its own BIST
+
+The first two and the last break behaviour that the interface specification gives at the partition's own ports, so a bench that drives ``lane_quad`` alone could show them. No such bench exists; the partition's sign-off uses the top's bench. This is listed as open in the README.

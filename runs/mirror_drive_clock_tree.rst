@@ -64,7 +64,7 @@ In ``shift`` the reset ports failed their crossing bound by 0.55 ns, because the
 Result
 ------
 
-Flat, with both levels' routed netlists and each instance's SPEF by its path (``scripts/clock_report.tcl``), over every flop and SRAM clock pin, on the first routed top (the layouts of commit 13b519a). The layouts of commit c48d20b, which signed off first, read 4.081 ns of insertion and 0.376 ns of skew over all 5,173 pins, and 0.376 ns over the top's own (``runs/excerpts/own_checks.txt``).
+Flat, with both levels' routed netlists and each instance's SPEF by its path (``scripts/clock_report.tcl``), over every flop and SRAM clock pin, on the first routed top (the layouts of commit 13b519a). The layouts of commit c48d20b, which signed off first, read 4.081 ns of insertion and 0.376 ns of skew over all 5,173 pins, and 0.376 ns over the top's own (``runs/excerpts/c48d20b/own_checks.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +129,76 @@ The tree now hangs each group's roots on a ladder of delay buffers at the group'
      - 3.651 ns, 0.284 ns
 
 The roots were balanced on placement estimates, and the routes moved them: on the extracted routes of that placement the root centres spread 3.711 to 4.072 ns. ``6_3_eco`` now trims the roots on the extracted routes before its repairs (``flow/mirror_drive/clock_trim.tcl``). It adds or removes whole delay buffers, or moves a root up a rung, until each root's centre lies within a unit of the domain's median, and then sizes the root's first two delay buffers, twice. A partition's centre takes its timing view's clock tree path with the 5% late derate, as flat timing sees it. The new delay buffers' nets must be made after the incremental global route starts, or they stay unrouted: the first clean run left 20 such nets open, which the sign-off ``routing``, ``lvs`` and ``parasitics`` checks and the own flat checks all caught.
+
+Before and after
+----------------
+
+The shared delay and the re-trim were judged on the final layouts: those of commit c48d20b, with a delay chain per root, against the clean sign-off run of commit 52c68ce. Clock arrivals are flat (``make own-clock-report``), over every flop and SRAM clock pin, as earliest to latest arrival from ``core_clk`` with the spread in parentheses.
+
+.. list-table:: Core clock arrivals (ns)
+   :header-rows: 1
+
+   * - Group
+     - c48d20b, slow
+     - 52c68ce, slow
+     - c48d20b, fast
+     - 52c68ce, fast
+   * - top's own 1,645 pins
+     - 3.705 to 4.081 (0.376)
+     - 3.827 to 4.032 (0.205)
+     - 1.663 to 1.784 (0.121)
+     - 1.676 to 1.780 (0.104)
+   * - ``u_quad0``
+     - 3.742 to 3.945 (0.203)
+     - 3.918 to 4.122 (0.203)
+     - 1.652 to 1.739 (0.087)
+     - 1.702 to 1.789 (0.087)
+   * - ``u_quad1``
+     - 3.761 to 3.964 (0.203)
+     - 3.921 to 4.124 (0.203)
+     - 1.662 to 1.749 (0.087)
+     - 1.723 to 1.810 (0.087)
+   * - ``u_quad2``
+     - 3.728 to 3.932 (0.203)
+     - 3.889 to 4.092 (0.203)
+     - 1.651 to 1.738 (0.087)
+     - 1.718 to 1.805 (0.087)
+   * - ``u_quad3``
+     - 3.744 to 3.947 (0.203)
+     - 3.957 to 4.160 (0.203)
+     - 1.660 to 1.747 (0.087)
+     - 1.740 to 1.826 (0.087)
+   * - all 5,173 pins
+     - 3.705 to 4.081 (0.376)
+     - 3.827 to 4.160 (0.333)
+     - 1.651 to 1.784 (0.132)
+     - 1.676 to 1.826 (0.150)
+   * - link clock, 186 pins
+     - 1.560 to 1.792 (0.232)
+     - 1.747 to 1.825 (0.078)
+     - 0.693 to 0.785 (0.092)
+     - 0.767 to 0.804 (0.037)
+
+.. list-table:: Tree, power and hold
+   :header-rows: 1
+
+   * - Figure
+     - c48d20b
+     - 52c68ce
+   * - clock-tree buffers of the top, area
+     - 2,095, 39,162 um2
+     - 1,707, 35,426 um2
+   * - core delay buffers
+     - 761
+     - 366 and 41 rungs
+   * - clock power of the top (sign-off ``power``, typical corner)
+     - 10.104 mW
+     - 8.969 mW
+   * - worst flat hold, fast
+     - +0.015 ns (top, link domain's SRAM inputs)
+     - +0.032 ns (inside the partition)
+   * - hold cells over both levels
+     - 2.26%
+     - 2.40%
+
+The top's own spread at the slow corner fell from 0.376 to 0.205 ns, against the plan's 0.15 ns share, and the link clock's from 0.232 to 0.078 ns. The overall core skew fell less, to 0.333 ns, because the partitions' mid arrivals now lie 0.06 to 0.13 ns after the top's own, so the top's earliest registers and the latest partition register set the spread. At the fast corner the overall skew rose from 0.132 to 0.150 ns for the same reason. The tree uses 388 fewer buffers and 1.1 mW less clock power, and the hold-cell share rose by 0.14 points. The tree is kept. The top's own spread stays 0.055 ns over the plan's share: the re-trim leaves each root's centre within one delay unit of the median, and each root's leaf tree adds its own spread.

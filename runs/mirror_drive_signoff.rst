@@ -1,7 +1,7 @@
 Top sign-off
 ============
 
-The top was signed off with ``signoff run signoff/mirror_drive.toml --record`` on its routed database and GDS, with the partition's views and its passing run. The verdict was SIGNOFF PASS: 30 checks passed, and frozen, rebuilt, faults and record had nothing to judge. The lines of that run are in ``runs/excerpts/mirror_drive_signoff.txt`` and its figures in ``runs/signoff.csv``.
+The top was first signed off with ``signoff run signoff/mirror_drive.toml --record`` on the routed database and GDS of commit c48d20b, with the partition's views and its passing run. The verdict was SIGNOFF PASS: 30 checks passed, and frozen, rebuilt, faults and record had nothing to judge. The lines of that run are in ``runs/excerpts/c48d20b/mirror_drive_signoff.txt``. The clean sign-off run that followed the later fixes is recorded in ``runs/signoff_clean.rst``, and its figures are in ``runs/signoff.csv``.
 
 .. code-block:: text
 
@@ -23,14 +23,20 @@ Not checked: the inside of the partitions and of the kit's SRAMs by DRC and LVS 
 Mutants
 -------
 
-28 of 30 caught over all modules (1 proved equivalent) and 19 of 20 in control logic (2 proved equivalent). The survivors:
+In the clean sign-off run (``runs/signoff_clean.rst``) the draw caught 28 of 30 over all modules (1 proved equivalent) and 19 of 20 in control logic (2 proved equivalent). One directed test was written for each survivor, from the interface specification, and run on the clean RTL and on the mutant, applied by hand and as the sign-off command's own mutated netlist. Each test passes on both, so none was added to the bench.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it survives
-   * - ``field_buffer_bist.sv``: ``fb_bist_fail`` not cleared at ``bist_go`` (stuck at 0 and at 1)
-     - the control unit reads ``fb_bist_fail`` only when every engine is done, and the field-buffer engine always finishes last because it waits for the receiver's hold handshake, so a stale value is overwritten before it is read
+     - Directed test tried
+     - Why no test at the top's ports shows it
+   * - ``field_buffer_bist.sv``: the match on ``bist_go`` stuck at 0 (``fb_bist_fail`` not cleared at a new BIST)
+     - six BIST runs in a row, alternately over injected faults (field buffer, calibration, both) and clean, with the status, result and March order checked after each
+     - the control unit takes ``fb_bist_fail`` only when the field-buffer engine's done rises again, and the engine always passes through the state that loads the flag from its new march first
+   * - the same match stuck at 1 (the flag also cleared outside idle)
+     - the same test
+     - ``bist_go`` never comes while the engine is outside idle, because the grant is refused while BIST is active, and BIST stays active until that engine is idle again
    * - ``sync_bit.sv``: the register bridge's acknowledge synchronizer never reset
-     - during a fabric reset the core's copy of ``hresetn`` clears the acknowledge, and both stages flush in about 70 ns, inside the specification's 100 ns minimum, while the slave's outputs are held in reset
+     - 32 fabric resets of 100 ns, stepped 6.1 ns through a read or write that crosses the bridge, each followed by an access at the third ``hclk`` edge and read-backs (a 25 ns reset, below the specification's minimum, was tried too)
+     - during a fabric reset the core's copy of ``hresetn`` clears the acknowledge toggle within three core edges, and two ``hclk`` edges flush both stages, about 70 ns, inside the 100 ns minimum
