@@ -28,65 +28,124 @@ foreach inst [[block_db] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Buffer the SRAM outputs whose extracted load comes near their limit
-# The SRAM views give max_capacitance on each output bus, and OpenSTA does not
-# carry a bus's limit to its bits, so repair_design never sees those limits and
-# one 187 um output net ended 0.08 fF over its 64 fF. Each SRAM output net whose
-# slow-corner load, read from the extracted routes, is over macro_output_cap_fraction
-# of its bus's limit gets a buffer at the SRAM pin that drives all its loads.
-# Both settings stay in this stage, so that a change to them reruns it alone.
-set macro_output_cap_fraction 0.9
-set macro_output_buffer sg13g2_buf_4
-proc macro_output_cap_limits {macro} {
-  set handle [open [kit_macro_liberty $macro slow]]
-  set text [read $handle]
-  close $handle
+# Buffer the nets whose extracted load or slew comes near a Liberty limit
+# repair_design estimates every net again from its global route, so it cannot see
+# what the extraction shows, and OpenSTA does not carry an SRAM view's bus limits
+# to the bits. Builds of the same commit ended 0.08 fF over an SRAM output's 64 fF
+# and 0.1 ps over an SRAM address pin's 0.595 ns. So each driver whose slow-corner
+# load is over limit_fraction of its pin's max_capacitance gets a buffer beside it
+# for all its loads, and each SRAM input whose slew is over that share of its
+# max_transition gets a buffer beside the pin. Both settings stay in this stage,
+# so that a change to them reruns it alone.
+set limit_fraction 0.85
+set limit_buffer sg13g2_buf_4
+
+# Read one attribute of every pin and bus of a Liberty file
+proc liberty_pin_limits {path attribute} {
   set limits [dict create]
-  foreach {all bus group} [regexp -all -inline {bus\s*\(\s*(\w+)\s*\)\s*\{([^\}]*)} $text] {
-    if {[regexp {direction\s*:\s*output\s*;} $group] &&
-        [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $group -> limit]} {
-      dict set limits $bus $limit
+  set cell ""
+  set groups {}
+  set depth 0
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set cell $name
+    } elseif {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind name]} {
+      lappend groups [list [expr {$depth + 1}] $name]
+    } elseif {[llength $groups] && [regexp "^\\s*$attribute\\s*:\\s*\"?(\[0-9.eE+-\]+)\"?" $line -> value]} {
+      dict set limits $cell/[lindex $groups end 1] $value
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    while {[llength $groups] && [lindex $groups end 0] > $depth} {
+      set groups [lrange $groups 0 end-1]
     }
   }
-  if {![dict size $limits]} {
-    error "no output bus with max_capacitance read from the slow view of $macro"
-  }
+  close $handle
   return $limits
 }
-set macro_output_buffers 0
-set slow_scene [sta::find_scene slow]
+
+# Find a pin's limit, or its bus's
+proc pin_limit {limits cell pin} {
+  if {[dict exists $limits $cell/$pin]} {
+    return [dict get $limits $cell/$pin]
+  }
+  if {[regexp {^(.+)\[\d+\]$} $pin -> bus] && [dict exists $limits $cell/$bus]} {
+    return [dict get $limits $cell/$bus]
+  }
+  return ""
+}
+
+set load_limits [liberty_pin_limits [kit_cell_liberty slow] max_capacitance]
+set slew_limits [dict create]
 foreach macro $macros {
-  set limits [macro_output_cap_limits $macro]
-  foreach inst [[block_db] getInsts] {
-    if {[[$inst getMaster] getName] ne $macro} {
+  set load_limits [dict merge $load_limits [liberty_pin_limits [kit_macro_liberty $macro slow] max_capacitance]]
+  set slew_limits [dict merge $slew_limits [liberty_pin_limits [kit_macro_liberty $macro slow] max_transition]]
+}
+if {![dict size $slew_limits] || [dict size $load_limits] < 10} {
+  error "6_4_hold: read [dict size $load_limits] load and [dict size $slew_limits] slew limits from the slow views"
+}
+
+# List the drivers and SRAM inputs near their limits
+set slow_scene [sta::find_scene slow]
+set heavy_drivers {}
+set slow_inputs {}
+foreach inst [[block_db] getInsts] {
+  set cell [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set limit [pin_limit $load_limits $cell $pin]
+      if {$limit eq ""} {
         continue
       }
-      set pin_name [[$iterm getMTerm] getName]
-      if {![regexp {^(\w+)\[\d+\]$} $pin_name -> bus] || ![dict exists $limits $bus]} {
+      set value [expr {[[get_nets [$net getName]] capacitance $slow_scene max] * 1e12}]
+      if {$value > $limit_fraction * $limit} {
+        lappend heavy_drivers [list $iterm $value $limit]
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set limit [pin_limit $slew_limits $cell $pin]
+      if {$limit eq ""} {
         continue
       }
-      set limit [expr {[dict get $limits $bus] * 1e-12}]
-      set load [[get_nets [$net getName]] capacitance $slow_scene max]
-      if {$load <= $macro_output_cap_fraction * $limit} {
+      set sta_pin [get_pins [$inst getName]/$pin]
+      if {[get_property $sta_pin is_clock]} {
         continue
       }
-      set box [$iterm getBBox]
-      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      incr macro_output_buffers
-      insert_buffer -net [$net getName] -buffer_cell $macro_output_buffer -location [list $x $y] \
-        -buffer_name macro_out_buf$macro_output_buffers -net_name macro_out_net$macro_output_buffers
-      puts [format "Hold ECO: buffered %s/%s, %.2f fF against %.1f fF" \
-        [$inst getName] $pin_name [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+      set value [get_property $sta_pin slew_max]
+      if {$value > $limit_fraction * $limit} {
+        lappend slow_inputs [list $iterm $value $limit]
+      }
     }
   }
 }
-puts "Hold ECO: $macro_output_buffers SRAM outputs buffered"
+
+# Put a buffer beside each of them
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set limit_buffers 0
+foreach entry $heavy_drivers {
+  lassign $entry iterm value limit
+  incr limit_buffers
+  insert_buffer -net [[$iterm getNet] getName] -buffer_cell $limit_buffer -location [iterm_location $iterm] \
+    -buffer_name limit_buf$limit_buffers -net_name limit_net$limit_buffers
+  puts [format "Hold ECO: buffered the driver %s/%s, %.1f fF against %.1f fF" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$value * 1000}] [expr {$limit * 1000}]]
+}
+foreach entry $slow_inputs {
+  lassign $entry iterm value limit
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  incr limit_buffers
+  insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $name] -buffer_cell $limit_buffer \
+    -location [iterm_location $iterm] -buffer_name limit_buf$limit_buffers -net_name limit_net$limit_buffers
+  puts [format "Hold ECO: buffered the input %s, %.3f ns against %.3f ns" $name $value $limit]
+}
+puts "Hold ECO: [llength $heavy_drivers] drivers and [llength $slow_inputs] SRAM inputs buffered"
 
 # Repair slew and load again, then hold at both corners
 # The ECO's reroute moves coupling onto nets that it did not touch, which took
