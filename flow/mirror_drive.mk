@@ -130,17 +130,21 @@ $(TOP_BUILD)/6_3_eco.odb: $(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_3_eco.stamp
 	@head -qn1 $(@D)/reports/6_3_untrimmed.clock_core_slow_late.txt $(@D)/reports/6_3_trimmed.clock_core_slow_late.txt
 
 # Hold repair on the extracted ECO routes, which are extracted in a session of
-# their own, stopping when fast hold ends under the margin
+# their own, in two rounds, stopping when fast hold ends under the margin
 $(TOP_BUILD)/6_4_hold.stamp: $(BUILD)/%/6_4_hold.stamp: $(BUILD)/%/6_3_eco.odb FORCE
 	$(call update_stamp,$< $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(PARTITION_LEF) $(TOP_FLOW)/hold_eco.tcl \
 	  $(TOP_SCRIPTS) $(TOP_SDC),$(TOOL_VERSIONS))
 
+hold_round = env $(TOP_ENV) HOLD_IN=$(1) HOLD_OUT=$(2) HOLD_LAST=$(3) $(4) $(OPENROAD) -exit -no_init $(TOP_FLOW)/hold_eco.tcl
+
 $(TOP_BUILD)/6_4_hold.odb: $(BUILD)/%/6_4_hold.odb: $(BUILD)/%/6_4_hold.stamp
-	$(call run_stage,6_4_extract,env $(TOP_ENV) HOLD_STEP=extract $(OPENROAD) -exit -no_init $(TOP_FLOW)/hold_eco.tcl)
-	$(call run_stage,6_4_hold,env $(TOP_ENV) $(OPENROAD) -exit -no_init $(TOP_FLOW)/hold_eco.tcl)
-	@cat $(@D)/reports/6_4_extracted.timing.txt $(@D)/reports/6_4_hold.timing.txt $(@D)/reports/6_4_hold.hold_buffers.txt
+	$(call run_stage,6_4_extract,$(call hold_round,6_3_eco,6_4_hold_1,0,HOLD_STEP=extract))
+	$(call run_stage,6_4_hold_1,$(call hold_round,6_3_eco,6_4_hold_1,0,))
+	$(call run_stage,6_4_hold,$(call hold_round,6_4_hold_1,6_4_hold,1,))
+	@cat $(@D)/reports/6_4_hold_1_extracted.timing.txt $(@D)/reports/6_4_hold_1.timing.txt \
+	  $(@D)/reports/6_4_hold.timing.txt $(@D)/reports/6_4_hold.hold_buffers.txt
 	@head -qn1 $(@D)/reports/6_4_hold.electrical_limits.txt
-	@grep -h "Hold ECO:" $(@D)/logs/6_4_hold.log
+	@grep -h "Hold ECO:" $(@D)/logs/6_4_hold_1.log $(@D)/logs/6_4_hold.log
 
 # Fill, final database, netlist and parasitics, stopping on any pin over its
 # slew, load or fanout limit

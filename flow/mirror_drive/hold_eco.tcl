@@ -3,24 +3,33 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib stage.tcl]
 source [file join $flow_dir mirror_drive top.tcl]
 
-# Extract the ECO's routes in a session of their own
+# Pick the round's input and output
+# The stage runs two rounds. The first works on the ECO's routes, and the second
+# repairs again on the first round's extracted routes, because a buffer that the
+# first round puts on a long net can route faster than its estimate and take a
+# hold margin with it. Only the second round stops on the margin.
+set hold_in $::env(HOLD_IN)
+set hold_out $::env(HOLD_OUT)
+set last_round [expr {$::env(HOLD_LAST) eq "1"}]
+
+# Extract the input routes in a session of their own
 # The router rejects the wires that extraction leaves in memory (DRT-1010), so
 # this session writes the SPEF and the repair session reads it.
 if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
-  read_db [file join $build_dir 6_3_eco.odb]
-  write_kit_spefs [file join $build_dir 6_3_eco]
+  read_db [file join $build_dir $hold_in.odb]
+  write_kit_spefs [file join $build_dir $hold_in]
   exit
 }
 
-open_tree_stage [file join $build_dir 6_3_eco.odb]
+open_tree_stage [file join $build_dir $hold_in.odb]
 set_dont_use $kit_dont_use
 
 # Read each corner's parasitics of the ECO's routes
 estimate_parasitics -placement
-read_spef -corner slow [file join $build_dir 6_3_eco_slow.spef]
-read_spef -corner fast [file join $build_dir 6_3_eco_fast.spef]
-report_stage_timing 6_4_extracted
-report_stage_electrical 6_4_extracted
+read_spef -corner slow [file join $build_dir ${hold_in}_slow.spef]
+read_spef -corner fast [file join $build_dir ${hold_in}_fast.spef]
+report_stage_timing ${hold_out}_extracted
+report_stage_electrical ${hold_out}_extracted
 
 # Note the cells and their masters before the repair
 set before [dict create]
@@ -82,7 +91,7 @@ foreach macro $macros {
   set slew_limits [dict merge $slew_limits [liberty_pin_limits [kit_macro_liberty $macro slow] max_transition]]
 }
 if {![dict size $slew_limits] || [dict size $load_limits] < 10} {
-  error "6_4_hold: read [dict size $load_limits] load and [dict size $slew_limits] slew limits from the slow views"
+  error "$hold_out: read [dict size $load_limits] load and [dict size $slew_limits] slew limits from the slow views"
 }
 
 # List the drivers and SRAM inputs near their limits
@@ -170,7 +179,7 @@ repair_with_scan_enable_free $scan_enable_port 0 {
 }
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew capacitance fanout input_pin net} -digits 3 \
-  > [file join $report_dir 6_4_repaired.fast_hold_paths.txt]
+  > [file join $report_dir ${hold_out}_repaired.fast_hold_paths.txt]
 puts [format "Hold ECO: worst fast hold %.3f ns before the reroute" \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 
@@ -217,10 +226,10 @@ puts "Hold ECO: [llength $changed_cells] cells added or resized, [llength $chang
 # two (GRT-0116), which the detailed router clears. Congestion is allowed here and
 # in the antenna repair's own global route, or the router refuses the guides
 # (DRT-0352). Any violation that the router leaves stops the stage instead.
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir 6_4_hold.congestion.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir $hold_out.congestion.rpt]
 global_connect
 set_routing_layers -signal Metal1-$max_routing_layer -clock $clock_layers
-set drc_report [file join $report_dir 6_4_hold.drc.rpt]
+set drc_report [file join $report_dir $hold_out.drc.rpt]
 set route_args [list -verbose 1 -output_drc $drc_report]
 detailed_route {*}$route_args
 
@@ -248,7 +257,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   check_placement -verbose
   detailed_route {*}$route_args
 }
-set antennas [check_antennas -report_file [file join $report_dir 6_4_hold.antenna.rpt]]
+set antennas [check_antennas -report_file [file join $report_dir $hold_out.antenna.rpt]]
 set handle [open $drc_report]
 set text [read $handle]
 close $handle
@@ -258,25 +267,25 @@ if {!$router_violations && [string trim $text] ne ""} {
 }
 puts "Hold ECO: $router_violations router violations, $antennas antenna violations"
 if {$router_violations} {
-  error "6_4_hold: $router_violations router violations, see $drc_report"
+  error "$hold_out: $router_violations router violations, see $drc_report"
 }
-report_hold_buffers 6_4_hold
-save_stage 6_4_hold
+report_hold_buffers $hold_out
+save_stage $hold_out
 
 # Extract the new routes and time them at both corners
 # The database is written first, since extraction drops the router's patches.
-write_kit_spefs [file join $build_dir 6_4_hold]
-read_spef -corner slow [file join $build_dir 6_4_hold_slow.spef]
-read_spef -corner fast [file join $build_dir 6_4_hold_fast.spef]
-report_stage_timing 6_4_hold
-report_stage_electrical 6_4_hold
+write_kit_spefs [file join $build_dir $hold_out]
+read_spef -corner slow [file join $build_dir ${hold_out}_slow.spef]
+read_spef -corner fast [file join $build_dir ${hold_out}_fast.spef]
+report_stage_timing $hold_out
+report_stage_electrical $hold_out
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew capacitance fanout input_pin net} -digits 3 \
-  > [file join $report_dir 6_4_hold.fast_hold_paths.txt]
+  > [file join $report_dir $hold_out.fast_hold_paths.txt]
 
 # Stop when extracted hold at the fast corner is under the margin
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-if {$hold < $hold_margin} {
-  error [format "6_4_hold: fast hold %.3f ns after the reroute, under the %.3f ns margin" $hold $hold_margin]
+if {$last_round && $hold < $hold_margin} {
+  error [format "$hold_out: fast hold %.3f ns after the reroute, under the %.3f ns margin" $hold $hold_margin]
 }
 puts [format "Hold ECO: fast hold %.3f ns after the reroute, margin %.3f ns" $hold $hold_margin]
