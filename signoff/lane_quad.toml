@@ -14,6 +14,12 @@ sdc = ["flow/lane_quad/func.sdc"]
 name = "shift"
 sdc = ["flow/lane_quad/shift.sdc"]
 
+[[extra_bench]]
+top = "lane_quad_tb"
+files = ["tb/mirror_drive_tb_pkg.sv", "tb/lane_quad_tb.sv"]
+plusargs = ["+test=load_overrun", "+test=field_overrun", "+test=bist_reset"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"]
