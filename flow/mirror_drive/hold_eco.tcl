@@ -133,6 +133,9 @@ foreach inst [[block_db] getInsts] {
 }
 
 # Put a buffer beside each of them
+# The incremental global route must start first, or the new buffers' nets get no
+# guides and stay partly unrouted, as the first build with these buffers showed.
+global_route -start_incremental
 proc iterm_location {iterm} {
   set box [$iterm getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -170,7 +173,6 @@ set_wire_rc -signal -corner fast -resistance $fast_wire_resistance -capacitance 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set_layer_rc -corner fast -layer $layer -resistance $fast_wire_resistance -capacitance $fast_wire_capacitance
 }
-global_route -start_incremental
 repair_with_scan_enable_free $scan_enable_port 0 {
   repair_with_scan_enable_free $test_mode_port 0 {
     repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
