@@ -107,7 +107,7 @@ Second review
 Third review
 ------------
 
-The third review read the first signed-off layouts and their records against the requirements. T7 was found later, by the clean sign-off run that followed the fixes. Figures in this table come from the records named in the last column.
+The third review read the first signed-off layouts and their records against the requirements. T7 was found later, by the clean sign-off runs that followed the fixes. Figures in this table come from the records named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +146,10 @@ The third review read the first signed-off layouts and their records against the
    * - T6
      - Eight mutants survived the bench.
      - minor
-     - A directed test was tried for each. None of the eight can be shown at the top's ports, and the reasons are listed. The design is not changed to kill a mutant.
+     - A directed test was tried for each at the top's ports, and none shows them there. Three of them break behaviour at the partition's own ports, and a partition bench that drives ``lane_quad`` alone now catches them as an extra bench. The reasons for the other five are listed. The design is not changed to kill a mutant.
      - Sign-off ``mutants`` on both levels, and the mutant tables of the sign-off records.
    * - T7
-     - The clean sign-off run found one SRAM output (``u_buffer.g_sram[1]``, ``B_DOUT[9]``) loaded with 64.08 fF against its 64 fF limit at the slow corner. The SRAM views give that limit on the output bus, and OpenSTA does not carry a bus's limit to its bits, so the flow's repairs never saw it.
-     - minor
-     - The final hold stage reads each SRAM view's output bus limits and buffers, at the SRAM pin, every output net whose extracted slow-corner load is over 90% of its limit. It buffered two nets (64.89 and 59.35 fF as the flow extracts them).
-     - Sign-off ``electrical`` on the rebuilt top, and the clean sign-off run.
+     - The first clean sign-off run found one SRAM output (``u_buffer.g_sram[1]``, ``B_DOUT[9]``) loaded with 64.08 fF against its 64 fF limit at the slow corner, and a later fresh build of a passing commit stopped at its final stage on an SRAM address pin's slew (0.595 ns against 0.595 ns). On the routed database ``repair_design`` estimates every net again from its global route, so it cannot see what extraction shows, and OpenSTA does not carry an SRAM view's bus limits to the bits.
+     - moderate
+     - The final hold stage reads the load limits of every cell and SRAM pin and the slew limits of the SRAM pins from the slow views, and buffers each driver whose extracted load, and each SRAM input whose extracted slew, is over 85% of its limit. A buffer on a long net can route faster than its estimate, so the stage repairs hold a second time on the first round's extracted routes.
+     - Sign-off ``electrical`` on the rebuilt top, fresh builds of the commits that had stopped, and the clean sign-off run.

@@ -3,7 +3,7 @@ Integration notes
 
 The lane partition ``lane_quad`` is hardened once and placed four times in the top, as ``u_quad0`` to ``u_quad3``. Its link inputs arrive on the west edge from the top's launch registers, and its codes leave on the east edge to the top's capture registers. The one clock port, ``clk``, carries the top's core clock. You receive both levels as layouts, netlists, parasitics and constraints, and the partition also as an abstract and timing views.
 
-Unless a figure names another run, it was measured in the clean sign-off run of commit 52c68ce, which is release 1.0.
+Unless a figure names another run, it was measured in the sign-off run of record of commit ede03e7, which is release 1.0.
 
 Hand-off views
 --------------
@@ -204,7 +204,7 @@ Antennas across the edge
 
 The abstract has no antenna data, so nets that cross the partition's edge can break the antenna rule in the assembled layout while the top's own check passes. The top's flow therefore places an ``sg13g2_antennanp`` beside each partition input and beside each gate that a partition output drives, before global routing. The kit's antenna deck passes most such nets, because it counts a driver that only a higher metal joins. A stricter copy of that deck runs on the top's GDS within ``make signoff``.
 
-In the clean sign-off run the strict deck found no gate over a limit in the partition. In the top, no gate of a net that crosses the partition's edge is over a limit. Four gates of one net inside the top stand at a ratio of 215.3 against 200, within the 220 that may stand: ``net3318``, driven by ``place3318`` (``sg13g2_buf_4``), which joins ``A_DIN[7]`` and ``A_DIN[23]`` of the field-buffer SRAMs ``u_buffer.g_sram[0]`` and ``u_buffer.g_sram[4]``. Every SRAM input counts the SRAM's own pin metal, which OpenROAD's antenna check leaves out, so the flow repairs those nets to a 15% margin.
+In the sign-off run of record the strict deck found no gate over a limit in the partition. In the top, no gate of a net that crosses the partition's edge is over a limit. Four gates of one net inside the top stand at a ratio of 215.3 against 200, within the 220 that may stand: ``net3318``, driven by ``place3318`` (``sg13g2_buf_4``), which joins ``A_DIN[7]`` and ``A_DIN[23]`` of the field-buffer SRAMs ``u_buffer.g_sram[0]`` and ``u_buffer.g_sram[4]``. Every SRAM input counts the SRAM's own pin metal, which OpenROAD's antenna check leaves out, so the flow repairs those nets to a 15% margin.
 
 Metal fill and density
 ----------------------

@@ -106,17 +106,27 @@ Each row is a run that decided something. Setup figures are the worst slack at t
      - 0, DRC and LVS pass
      - 265,993
      - mirror_drive_clock_tree, mirror_drive_hold, signoff_clean
-   * - SRAM outputs buffered near their load limit (clean run, commit 52c68ce, release 1.0)
+   * - SRAM outputs buffered near their load limit (clean run, commit 52c68ce)
      - mirror_drive
-     - GDS, whole sign-off
+     - GDS, whole sign-off and release runs
      - +0.152 (flat)
      - 0
      - +0.135 / +0.032 (flat)
      - 0
      - 0, DRC and LVS pass
      - 265,910
-     - signoff_clean, release_1.0
+     - signoff_clean
+   * - every driver and SRAM input near a limit buffered, two hold rounds (commit ede03e7, release 1.0)
+     - mirror_drive
+     - GDS, whole sign-off and release runs
+     - +0.152 (flat)
+     - 0
+     - +0.135 / +0.032 (flat)
+     - 0
+     - 0, DRC and LVS pass
+     - 266,087
+     - signoff_clean, mirror_drive_hold, release_1.0
 
-The first clean run failed sign-off on one SRAM output's load (64.08 fF against 64 fF). The second gave SIGNOFF PASS on both levels and on their release runs.
+The first clean run failed sign-off on one SRAM output's load (64.08 fF against 64 fF). The run of 52c68ce gave SIGNOFF PASS, but a fresh build of that commit stopped in the flow, and the builds of 4220941 and 2a6fdd6 stopped at the hold stage's margin and failed on four open nets. The run of record, of ede03e7, gave SIGNOFF PASS on both levels and on their release runs (``signoff_clean``).
 
-The files in ``excerpts/`` come from the clean run of commit 52c68ce: the clock, flat timing and port path files are written by ``scripts/write_excerpts.sh`` from that run's build, and the sign-off, own check, release and hand-off files are lines copied from its logs and manifest. ``excerpts/c48d20b/`` keeps the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images`` from the final layouts' pictures of that run.
+The files in ``excerpts/`` come from the sign-off run of record, commit ede03e7: the clock, flat timing and port path files are written by ``scripts/write_excerpts.sh`` from that run's build, the typical-corner port path file by ``make own-port-paths`` on the same build, and the sign-off, own check, release and hand-off files are lines copied from its logs and manifest. ``excerpts/c48d20b/`` keeps the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images`` from the final layouts' pictures of that run.

@@ -44,4 +44,12 @@ In the clean sign-off run (``runs/signoff_clean.rst``) the draw caught 29 of 30 
      - a core reset right after a clean BIST and after a failing one, a status read, then BIST over calibration faults and a clean BIST
      - the partition's ``bist_done`` then stays high for 178 cycles after the reset, but the top's BIST status is reset with the core domain, and the top counts a partition's done only after it has seen it low in its own BIST
 
-The first two and the last break behaviour that the interface specification gives at the partition's own ports, so a bench that drives ``lane_quad`` alone could show them. No such bench exists; the partition's sign-off uses the top's bench. This is listed as open in the README.
+The first two and the last break behaviour that the interface specification gives at the partition's own ports, so the partition now has a bench of its own, ``tb/lane_quad_tb.sv``, run by the sign-off command as an extra bench beside the top's. It drives ``lane_quad`` alone and checks every code, strobe and BIST output against the interface specification. Its run ``load_overrun`` sends up to 2,048 load beats past the 2,048th, and restarts a load with ``lk_first``, ``field_overrun`` sends pixel beats before the first ``lk_first`` and 300 past the 1,024th, and ``bist_reset`` resets the partition after a finished BIST and requires ``bist_done`` low until the next BIST ends. Each run passes on the clean RTL and fails on its mutant, applied by hand:
+
+.. code-block:: text
+
+   BENCH FAIL: 31798 ns load_overrun: pixel beat 0 gave cd_code 36339cd74800, expected 3a20715f03f1
+   BENCH FAIL: 188 ns field_overrun: strobe with no pixel beat due, cd_code 000000000000
+   BENCH FAIL: 134048 ns bist_reset: bist_done high with no BIST finished since reset
+
+With it the draw catches 30 of 30 over all modules and 18 of 20 in control logic. An extra bench does not count at a release, where the figures stay 29 of 30 and 16 of 20. The two ``march_bist.sv`` survivors remain: the interface specification gives no exact end cycle for the partition's BIST and says nothing of a ``bist_start`` while BIST runs, so a test of them would check undefined behaviour.

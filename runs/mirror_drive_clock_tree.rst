@@ -133,19 +133,19 @@ The roots were balanced on placement estimates, and the routes moved them: on th
 Before and after
 ----------------
 
-The shared delay and the re-trim were judged on the final layouts: those of commit c48d20b, with a delay chain per root, against the clean sign-off run of commit 52c68ce. Clock arrivals are flat (``make own-clock-report``), over every flop and SRAM clock pin, as earliest to latest arrival from ``core_clk`` with the spread in parentheses.
+The shared delay and the re-trim were judged on the final layouts: those of commit c48d20b, with a delay chain per root, against the sign-off run of record of commit ede03e7. Clock arrivals are flat (``make own-clock-report``), over every flop and SRAM clock pin, as earliest to latest arrival from ``core_clk`` with the spread in parentheses.
 
 .. list-table:: Core clock arrivals (ns)
    :header-rows: 1
 
    * - Group
      - c48d20b, slow
-     - 52c68ce, slow
+     - ede03e7, slow
      - c48d20b, fast
-     - 52c68ce, fast
+     - ede03e7, fast
    * - top's own 1,645 pins
      - 3.705 to 4.081 (0.376)
-     - 3.827 to 4.032 (0.205)
+     - 3.827 to 4.032 (0.204)
      - 1.663 to 1.784 (0.121)
      - 1.676 to 1.780 (0.104)
    * - ``u_quad0``
@@ -175,7 +175,7 @@ The shared delay and the re-trim were judged on the final layouts: those of comm
      - 1.676 to 1.826 (0.150)
    * - link clock, 186 pins
      - 1.560 to 1.792 (0.232)
-     - 1.747 to 1.825 (0.078)
+     - 1.747 to 1.826 (0.079)
      - 0.693 to 0.785 (0.092)
      - 0.767 to 0.804 (0.037)
 
@@ -184,7 +184,7 @@ The shared delay and the re-trim were judged on the final layouts: those of comm
 
    * - Figure
      - c48d20b
-     - 52c68ce
+     - ede03e7
    * - clock-tree buffers of the top, area
      - 2,095, 39,162 um2
      - 1,707, 35,426 um2
@@ -199,6 +199,6 @@ The shared delay and the re-trim were judged on the final layouts: those of comm
      - +0.032 ns (inside the partition)
    * - hold cells over both levels
      - 2.26%
-     - 2.40%
+     - 2.41%
 
-The top's own spread at the slow corner fell from 0.376 to 0.205 ns, against the plan's 0.15 ns share, and the link clock's from 0.232 to 0.078 ns. The overall core skew fell less, to 0.333 ns, because the partitions' mid arrivals now lie 0.06 to 0.13 ns after the top's own, so the top's earliest registers and the latest partition register set the spread. At the fast corner the overall skew rose from 0.132 to 0.150 ns for the same reason. The tree uses 388 fewer buffers and 1.1 mW less clock power, and the hold-cell share rose by 0.14 points. The tree is kept. The top's own spread stays 0.055 ns over the plan's share: the re-trim leaves each root's centre within one delay unit of the median, and each root's leaf tree adds its own spread.
+The top's own spread at the slow corner fell from 0.376 to 0.204 ns, against the plan's 0.15 ns share, and the link clock's from 0.232 to 0.079 ns. The overall core skew fell less, to 0.333 ns, because the partitions' mid arrivals now lie 0.06 to 0.13 ns after the top's own, so the top's earliest registers and the latest partition register set the spread. At the fast corner the overall skew rose from 0.132 to 0.150 ns for the same reason. The tree uses 388 fewer buffers and 1.1 mW less clock power, and the hold-cell share rose by 0.15 points. The tree is kept. The top's own spread stays 0.054 ns over the plan's share: the re-trim leaves each root's centre within one delay unit of the median, and each root's leaf tree adds its own spread.

@@ -54,3 +54,19 @@ Fix
      - 0
 
 The final figures on the clean sign-off run are in the README and in ``runs/signoff_clean.rst``. Setup loses up to 0.08 ns in ``6_4_hold`` because the reroute adds coupling to ``beat_valid``, a weak flop output with 1.25 ns of slew. It stays positive and is listed as a weakness.
+
+Limits and a second round
+-------------------------
+
+The clean sign-off runs then showed that the routed database can end a fraction over a Liberty limit, because ``repair_design`` on a routed database estimates every net again from its global route and cannot see what extraction shows, and because OpenSTA does not carry an SRAM view's bus limits to the bits. One build ended at 64.08 fF on an SRAM output (64 fF), a fresh build of a passing commit at 0.595 ns of slew on an SRAM address pin (0.595 ns). ``6_4_hold`` now reads the load limits of every cell and SRAM pin and the slew limits of the SRAM pins from the slow views, and puts a buffer beside each driver whose extracted load, and each SRAM input whose extracted slew, is over 85% of its limit.
+
+In the next clean build one of those buffers sat on ``u_receiver.g_row[3].row_address[1]_reg/Q``, which drives the link domain's SRAM addresses over 260 fF of wire. The buffer's long output net routed faster than its estimate, and fast hold fell from +0.100 ns before the reroute to -0.014 ns after it, on two SRAM address inputs (build of commit 4220941). The stage stopped on its margin, as it should. It now runs two rounds: the second reads the first round's extracted routes, buffers any pin still near a limit, repairs hold again, reroutes and only then applies the margin. In the sign-off run of record (commit ede03e7) the first round ended at -0.011 ns, and the second added three cells and ended at +0.100 ns:
+
+.. code-block:: text
+
+   6_4_hold_1 setup WNS 0.152 ns TNS 0.000 ns hold slow 0.161 ns hold fast -0.011 ns
+   6_4_hold setup WNS 0.152 ns TNS 0.000 ns hold slow 0.249 ns hold fast 0.100 ns
+   6_4_hold electrical: slew 0 pins over, capacitance 0 pins over, fanout 0 pins over
+
+
+The buffers' new nets must be made after ``global_route -start_incremental``, as the clock re-trim's are. In the build of commit 2a6fdd6 they were made before it, four of them were left partly routed, and the sign-off ``routing``, ``lvs`` and ``parasitics`` checks failed on them. The detailed router reported no violation, so only those checks showed the opens.

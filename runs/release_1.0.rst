@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 52c68ce. Its layouts and views are those that the clean sign-off run built from that commit in a fresh clone (``runs/signoff_clean.rst``).
+Release 1.0 is commit ede03e7. Its layouts and views are those of the sign-off run of record (``runs/signoff_clean.rst``).
 
 What was run
 ------------
@@ -13,18 +13,24 @@ What was run
      - Where
      - Result
    * - ``make signoff``, ``THREADS=8``, empty ``build/`` and ``HOME``
-     - fresh clone of 52c68ce
-     - SIGNOFF PASS on ``lane_quad`` (30 checks) and ``mirror_drive`` (31 checks), every own check passed, exit status 0, 83 minutes
-   * - ``signoff run --release signoff/lane_quad.toml``, ``-j 6``
+     - fresh clone of 2a6fdd6
+     - both levels built; SIGNOFF PASS on ``lane_quad``, the top failed ``routing``, ``lvs`` and ``parasitics`` on four open nets
+   * - ``make gds-mirror_drive``, then ``make signoff``, ``THREADS=8``
+     - the same clone, moved to ede03e7
+     - the top rebuilt from its final hold stage on; SIGNOFF PASS on ``lane_quad`` (30 checks) and ``mirror_drive`` (31 checks), every own check passed
+   * - ``signoff run --release signoff/lane_quad.toml``, ``-j 3``
      - the same clone and layouts
      - SIGNOFF PASS, 30 checks (``runs/excerpts/release_lane_quad.txt``)
-   * - ``signoff run --release signoff/mirror_drive.toml``, ``-j 6``
+   * - ``signoff run --release signoff/mirror_drive.toml``, ``-j 3``
      - the same clone and layouts
      - SIGNOFF PASS, 31 checks (``runs/excerpts/release_mirror_drive.txt``)
    * - ``make handoff``
      - the same clone, after ``make signoff``
-     - ``PASS handoff: 19 files, 143.3 MB in build/handoff, commit 52c68ce (clean)`` (``runs/excerpts/handoff_manifest.txt``)
-   * - ``.ci/run`` steps: ``make ci`` with an empty ``HOME`` and ``THREADS=6``
+     - ``PASS handoff: 19 files, 143.3 MB in build/handoff, commit ede03e7 (clean)`` (``runs/excerpts/handoff_manifest.txt``)
+   * - ``make handoff``, ``THREADS=3``, empty ``build/`` and ``HOME``
+     - fresh clone of ede03e7
+     - ``PASS handoff: 19 files, 143.3 MB in build/handoff, commit ede03e7 (clean)`` after 52 minutes; ``signoff run --only routing,parasitics,electrical`` passed on its top
+   * - ``make ci``, ``THREADS=6``, empty ``HOME``
      - fresh clone of 8a63d57
      - passed in about 10 minutes
 
@@ -33,13 +39,13 @@ What was run
    SIGNOFF PASS lane_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS mirror_drive: 31 passed; not applicable: frozen, rebuilt, faults
 
-The release runs list nothing open, since ``signoff/pending`` is empty, and their checks and figures equal those of the clean run. ``make handoff`` found every stage up to date and only copied and listed the views, because ``make signoff`` had built them in that clone. The trial of ``make ci`` ran on 8a63d57, whose successor 52c68ce changes only the record's rows and the list of own checks that ``make signoff`` runs.
+The release runs list nothing open, since ``signoff/pending`` is empty. ``.ci/run`` runs ``make ci`` on every landing. The trial of ``make ci`` by hand ran on 8a63d57; the later commits change the flow's final hold stage, the own checks that ``make signoff`` runs, the partition's extra bench and documents, none of which ``make ci`` runs except the extra bench, which the sign-off mutant check in CI does not draw on (CI runs it on the top only).
 
 What was not run
 ----------------
 
-* The kit's extra DRC rules were left out of both release runs, as the sign-off command does for a release of over 10,000 cells. The clean run's ``drc`` check, which is not a release, ran them and passed.
-* Density rules were not checked at either level, and no fill was drawn (see the integration notes).
-* The SRAMs are black boxes to DRC and LVS, and the partition is one to the top's DRC and LVS.
-* ``make handoff`` was not run alone on an empty ``build/``: in the trial clone it followed ``make signoff``, which builds the same stages.
-* ``make model`` (the Murphi models) is outside CI and was not run for the release.
+* A ``make signoff`` from an empty ``build/`` at ede03e7. The run of record reused the stages before the top's final hold stage from the empty-build run of 2a6fdd6, whose inputs to those stages are equal, as the content stamps showed.
+* The kit's extra DRC rules in the release runs, which the sign-off command leaves out of a release of over 10,000 cells. The run of record's ``drc`` check, which is not a release, ran them.
+* Density rules, at either level, and metal fill (see the integration notes).
+* DRC and LVS inside the SRAMs, and inside the partition at the top, which passed both at its own level.
+* ``make model`` (the Murphi models), which is outside CI.

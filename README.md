@@ -6,7 +6,7 @@ The mirror-drive chip loads one 128 x 128 tile of a DUV mask writer's spatial li
 
 ## Release 1.0
 
-Release 1.0 is commit 52c68ce. One `make signoff` in a fresh clone of that commit, with `build/` empty and 8 threads, gave SIGNOFF PASS on `lane_quad` (30 checks) and on `mirror_drive` (31 checks, `levels` and `record` included), and every own sign-off script passed. `signoff run --release` then gave SIGNOFF PASS on both levels, on the same layouts. Every figure below comes from that run (`runs/signoff_clean.rst`, `runs/release_1.0.rst`). Later commits change only documents, run records and the scripts that write those records, which neither the flow nor the sign-off reads.
+Release 1.0 is commit ede03e7. Its sign-off run gave SIGNOFF PASS on `lane_quad` (30 checks) and on `mirror_drive` (31 checks, `levels` and `record` included), every own sign-off script passed, and `signoff run --release` gave SIGNOFF PASS on both levels. That run reused the stages of a `make signoff` from an empty `build/` at the commit before it, whose inputs are equal up to the top's final hold stage, and rebuilt the top from that stage on. A `make signoff` from an empty `build/` at ede03e7 itself was not run. Every figure below comes from the run of record (`runs/signoff_clean.rst`, `runs/release_1.0.rst`). Later commits change only documents and run records.
 
 ## Targets and results
 
@@ -14,13 +14,13 @@ Slow corner is 1.08 V, 125 C with 5% OCV and maximum RC. Fast is 1.32 V, -40 C w
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, flat, all modes, slow | 0 ns or more | +0.152 ns (`func`), +3.901 ns (`shift`) | flat timing |
+| Setup, flat, all modes, slow | 0 ns or more | +0.152 ns (`func`), +3.900 ns (`shift`) | flat timing |
 | Hold, flat, all modes, slow and fast | 0 ns or more | +0.032 ns (fast, inside the partition), +0.135 ns (slow) | flat timing |
 | Hold on every `lk_*` and `cd_*` path of the four instances | 0 ns or more | +0.094 ns (fast), +0.443 ns (slow) | port paths |
 | Core insertion to any flop or SRAM clock pin | 5.1 ns or less | 4.160 ns (slow) | clock report |
-| Core skew over all four instances and every SRAM | 0.6 ns or less | 0.333 ns (slow), 0.150 ns (fast); the top's own 0.205 ns | clock report |
-| Link insertion from `ts_clk` | 3.5 ns or less | 1.825 ns (slow) | clock report |
-| Hold buffers over both levels | under 10% of standard-cell area | 2.40% | hold share |
+| Core skew over all four instances and every SRAM | 0.6 ns or less | 0.333 ns (slow), 0.150 ns (fast); the top's own 0.204 ns | clock report |
+| Link insertion from `ts_clk` | 3.5 ns or less | 1.826 ns (slow) | clock report |
+| Hold buffers over both levels | under 10% of standard-cell area | 2.41% | hold share |
 | Static IR drop, top and partition | 3% shared, 2.0% and 1.0% | 0.134% and 0.017% | sign-off `ir` |
 | Buffer read to code | 13 cycles or less | 11 | bench, `workload` |
 | Whole sign-off, `lane_quad` | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | `make signoff` |
@@ -32,11 +32,11 @@ Every clock figure holds at all four placements of the partition: each instance'
 
 These stand in release 1.0, each with its figure:
 
-- Flat fast hold is +0.032 ns, inside the partition (`u_quad<k>/g_ram[1]` data inputs), which is the partition's own margin. The top's own paths hold +0.065 ns after the final hold stage, which repairs to 0.100 ns and loses 0.035 ns in its reroute.
-- Flat setup is +0.152 ns at a weak flop output (`beat_valid_reg` to `lk_data[37]_reg`) whose coupling the final reroute raises. The detailed router did not repeat exactly between two clean runs at the same thread count: the same stages gave +0.248 ns in the run before.
-- The top's own clock leaves spread 0.205 ns against the plan's 0.15 ns share. The overall skew is within the specification.
+- Flat fast hold is +0.032 ns, inside the partition (`u_quad<k>/g_ram[1]` data inputs), which is the partition's own margin. The top's own paths hold +0.100 ns after the final hold stage's second round.
+- Flat setup is +0.152 ns at a weak flop output (`beat_valid_reg` to `lk_data[37]_reg`) whose coupling the final reroute raises. The detailed router does not repeat exactly between builds of the same commit at the same thread count, so figures move between builds: a fresh build of ede03e7 with three threads ended at +0.250 ns of setup at its final stage. A whole `make signoff` from an empty `build/` at ede03e7 itself was not run.
+- The top's own clock leaves spread 0.204 ns against the plan's 0.15 ns share. The overall skew is within the specification.
 - The strict antenna deck leaves four gates of one SRAM data net of the top at a ratio of 215.3, under the 220 that may stand.
-- Eight mutants survive (three at the top, five in the partition). A directed test was tried for each and none shows them at the top's ports (`runs/mirror_drive_signoff.rst`, `runs/lane_quad_signoff.rst`). Three of them break behaviour at the partition's own ports, which a bench that drives `lane_quad` alone could show; no such bench exists.
+- Five mutants survive the benches (three at the top, two in the partition's BIST engine). A directed test was tried for each at the top's ports, and none shows them there (`runs/mirror_drive_signoff.rst`, `runs/lane_quad_signoff.rst`). The partition's own bench (`tb/lane_quad_tb.sv`) catches three more, but as an extra bench it does not count at a release, where the partition's figure stays 29 of 30 and 16 of 20.
 - The kit's DRC ran without the density rules, no fill is drawn, and the SRAMs are black boxes to DRC and LVS. The release runs leave out the kit's extra DRC rules, as the sign-off command does above 10,000 cells; the clean run's `drc` ran them and passed.
 
 `signoff/pending` is empty.
@@ -51,7 +51,7 @@ You need the tools listed below on the `PATH` and the IHP SG13G2 PDK in `$PDK_RO
     make handoff     # both levels to their hand-off views in build/handoff/
     make signoff     # both levels to GDS, the sign-off command on each, and the own checks
 
-`make signoff` took 83 minutes from an empty `build/` with 8 threads on 15 cores. `make handoff` builds the same stages, so after one of them the other only finishes its own part. Each flow stage saves a database under `build/<level>/` and reruns only when the content of its inputs changes. `build/` is a scratch folder, and nothing in it is committed.
+`make signoff` took about 85 minutes from an empty `build/` with 8 threads on 15 cores, and `make handoff` alone 47 minutes with 3 threads. `make handoff` builds the same stages, so after one of them the other only finishes its own part. Each flow stage saves a database under `build/<level>/` and reruns only when the content of its inputs changes. `build/` is a scratch folder, and nothing in it is committed.
 
 ## Test command
 
@@ -97,7 +97,7 @@ The project needs, on the PATH: the `signoff` command (the project's sign-off; i
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, with wrappers for the SRAMs, the clock gate and the synchronizers |
-| `tb/` | the self-checking top-level testbench and the SRAM simulation models it uses |
+| `tb/` | the self-checking top-level testbench, the partition's own testbench and the SRAM simulation models they use |
 | `model/` | the Python reference model and the Murphi protocol models |
 | `doc/` | the design plan, the interface specification, the integration notes, the protocol models and the design review table |
 | `flow/` | the Tcl flow on Yosys and OpenROAD, with setup, floorplan, grid, placement, clock, routing and ECO scripts per level and both modes' SDC |
