@@ -25,20 +25,26 @@ Hand-off views
      - partition netlist, without fill cells
    * - ``lane_quad/lane_quad_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - partition parasitics, read at the top with ``read_spef -path u_quad<k>``
-   * - ``lane_quad/lane_quad_func.sdc``, ``lane_quad_shift.sdc``
-     - partition constraints with the port budgets
+   * - ``lane_quad/lane_quad_<mode>_<corner>.sdc``
+     - stand-alone partition constraints with the port budgets, for ``func`` and ``shift`` at ``slow``, ``typ`` and ``fast``
    * - ``lane_quad/lane_quad_port_budgets.csv``
      - the port budgets as the sign-off configuration gives them
    * - ``mirror_drive/mirror_drive.gds``
      - top layout, with the partitions' layouts read in
+   * - ``mirror_drive/mirror_drive.lef``
+     - abstract of the die, 2,650 x 3,650 um, VDD and VSS pins on TopMetal2, signal pins on Metal2 and Metal3, obstructed over the whole die on Metal1 to TopMetal2, the keep-out included
+   * - ``mirror_drive/mirror_drive_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views from the routed layout, its parasitics and the partition's views of the same corner, one corner per session, with no driving cell on ``core_clk``, ``ts_clk`` or ``hclk``
    * - ``mirror_drive/mirror_drive.v``
      - top netlist, with the four partitions as instances of ``lane_quad``
    * - ``mirror_drive/mirror_drive_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - top parasitics
-   * - ``mirror_drive/mirror_drive_func.sdc``, ``mirror_drive_shift.sdc``
-     - top constraints
+   * - ``mirror_drive/mirror_drive_<mode>_<corner>.sdc``
+     - stand-alone top constraints, for ``func`` and ``shift`` at ``slow``, ``typ`` and ``fast``
 
-Both levels' SDC files source the sign-off command's ``sdc.tcl``, which defines ``at_mean_arrival``, so you need it installed to read them. For flat timing, read both netlists with the top linked, the top's SPEF, and the partition's SPEF once for each instance. ``scripts/flat_timing.tcl`` and ``scripts/port_paths.tcl`` do this, one corner and mode per session.
+The top's abstract is checked against its final database when it is written (``scripts/check_abstract.tcl``): the die size, every port with its direction, layer and shapes, and obstructions over the core and the keep-out on every layer up to TopMetal1. The chip's router therefore takes no signal through the keep-out, and the monitor and its quiet supply are drawn there over the obstruction. The timing views leave out the constraints' 5% derate, so you apply your own. In the top's views the ``max_clock_tree_path`` of ``core_clk`` leaves out the partitions' own clock tree and reads below the minimum (2.490 against 3.505 ns at the slow corner). Balance your clock against the top's core insertion instead, which is 3.549 to 3.862 ns at the slow corner, midway between the early and late arrivals and without a driving cell (``build/mirror_drive/reports/6_views.clock_core_slow_mid.txt``, written with the views from the layouts of the sign-off run of record).
+
+The SDC files need nothing but an STA tool. ``make handoff-sdc`` writes them from the flow's constraints on the final layouts, with each port budget resolved to the ``-reference_pin`` of the register nearest its clock's mean arrival, as sign-off resolves it. That register differs between corners, so read each file with its own corner's Liberty and SPEF, and read the cells' Liberty from ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, which sign-off reads. ``make own-handoff-sdc-lane_quad own-handoff-sdc-mirror_drive`` times every file in plain ``sta`` on the netlist and fails unless each endpoint's setup and hold slack is within 0.001 ns of the slack that the flow's constraints give on the database. For flat timing, read both netlists with the top linked, the top's SPEF, and the partition's SPEF once for each instance. ``scripts/flat_timing.tcl`` and ``scripts/port_paths.tcl`` do this, one corner and mode per session.
 
 Partition port budgets
 ----------------------

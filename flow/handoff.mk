@@ -4,18 +4,43 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_PYTHON ?= python3
 HANDOFF_ENV = YOSYS="$(YOSYS)" OPENROAD="$(OPENROAD)" STA="$(STA)" KLAYOUT="$(KLAYOUT)" SIGNOFF="$(SIGNOFF)"
 
-# Build the partition, then the top on its views, then copy and list every view
+# Build each level to its layout and views, the top on the partition's views,
+# then copy and list every view
 # Each level runs in a make of its own, because the top's rules choose the
 # partition's views or an abstract when the Makefile is read, and only a new
 # make sees the views that the partition's build has just written.
 handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-lane_quad
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gds-mirror_drive
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-mirror_drive
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-sdc
 	env $(HANDOFF_ENV) $(HANDOFF_PYTHON) scripts/handoff_manifest.py --build $(BUILD) --out $(HANDOFF_DIR)
 
 # Copy and list the views that the build holds, without running the flow
 handoff-copy:
 	env $(HANDOFF_ENV) $(HANDOFF_PYTHON) scripts/handoff_manifest.py --build $(BUILD) --out $(HANDOFF_DIR)
+
+# Write the stand-alone constraints of a level, one file for each mode and corner
+# Each file holds the reference pins that the flow's port budgets resolve to on the
+# final layout at its corner. An old file is removed first, so that a failed run
+# leaves nothing for the manifest to copy.
+HANDOFF_SDC_MODES ?= func shift
+HANDOFF_SDC_CORNERS ?= slow typ fast
+
+handoff-sdc-%:
+	@mkdir -p $(BUILD)/$*/logs
+	@failed=""; for mode in $(HANDOFF_SDC_MODES); do for corner in $(HANDOFF_SDC_CORNERS); do \
+	  sdc=$(BUILD)/$*/$*_$${mode}_$$corner.sdc; log=$(BUILD)/$*/logs/handoff_sdc_$${mode}_$$corner.log; \
+	  rm -f $$sdc; echo "handoff-sdc: $* $$mode $$corner, log $$log"; \
+	  if env BUILD=$(BUILD) THREADS=$(THREADS) LEVEL=$* MODE=$$mode CORNER=$$corner TARGET=$$sdc \
+	      $(OPENROAD) -no_init -exit scripts/handoff_sdc.tcl > $$log 2>&1; then \
+	    grep -h "^handoff_sdc: at_mean_arrival" $$log; \
+	  else \
+	    tail -5 $$log; failed="$$failed $$mode/$$corner"; \
+	  fi; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "handoff-sdc: $* failed at$$failed"; exit 1; fi
+
+handoff-sdc: handoff-sdc-lane_quad handoff-sdc-mirror_drive
 
 # Bad inputs: a build with one view missing and one empty
 # The stand-in build links to every file of the real one but the view that the case names.
@@ -47,4 +72,4 @@ test-handoff-manifest:
 	@test ! -e $(HANDOFF_TESTS)/missing_out && test ! -e $(HANDOFF_TESTS)/empty_out || \
 	  { echo "test handoff: a hand-off folder was written from a bad build"; exit 1; }
 
-.PHONY: handoff handoff-copy test-handoff-manifest
+.PHONY: handoff handoff-copy handoff-sdc test-handoff-manifest

@@ -17,6 +17,7 @@ ABSTRACT_DIR := $(BUILD)/flow_top/views
 PARTITION_VIEWS ?= $(if $(wildcard $(BUILD)/$(PARTITION)/$(PARTITION).lef),$(BUILD)/$(PARTITION),$(ABSTRACT_DIR))
 PARTITION_LEF = $(PARTITION_VIEWS)/$(PARTITION).lef
 PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
+PARTITION_TYP_LIB = $(PARTITION_VIEWS)/$(PARTITION)_typ.lib
 PARTITION_FAST_LIB = $(PARTITION_VIEWS)/$(PARTITION)_fast.lib
 TOP_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -173,6 +174,25 @@ $(TOP_BUILD)/6_final.gds: $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.gds.stamp
 	$(call run_stage,6_final_gds,$(KLAYOUT) -zz -r $(TOP_FLOW)/stream_top.py -rd def=$(@D)/6_final.def \
 	  -rd lefs="$(TOP_LEF)" -rd layouts="$(TOP_GDS)" -rd blocks="$(PARTITION_GDS)" -rd top=$* -rd gds=$@)
 	@grep "stream_top: wrote" $(@D)/logs/6_final_gds.log
+
+# Abstract and timing views of the top, one corner per session, with the
+# partitions' views of the same corner, then the abstract checked against the
+# final database
+$(TOP_BUILD)/6_views.stamp: $(BUILD)/%/6_views.stamp: $(BUILD)/%/6_final.odb FORCE
+	$(call update_stamp,$< $(wildcard $(@D)/6_final_*.spef) $(PARTITION_SLOW_LIB) $(PARTITION_TYP_LIB) \
+	  $(PARTITION_FAST_LIB) $(TOP_FLOW)/views.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/floorplan_rules.tcl \
+	  scripts/check_abstract.tcl $(TOP_SCRIPTS) $(TOP_SDC),$(TOOL_VERSIONS))
+
+top_views_command = env $(TOP_ENV) CORNER=$(1) $(OPENROAD) -exit -no_init $(TOP_FLOW)/views.tcl
+
+$(TOP_BUILD)/6_views.txt: $(BUILD)/%/6_views.txt: $(BUILD)/%/6_views.stamp
+	$(call run_stage,6_views_slow,$(call top_views_command,slow))
+	$(call run_stage,6_views_typ,$(call top_views_command,typ))
+	$(call run_stage,6_views_fast,$(call top_views_command,fast))
+	$(call run_stage,6_views_check,env BUILD=$(BUILD) $(OPENROAD) -exit -no_init scripts/check_abstract.tcl)
+	@grep -h "^PASS check_abstract" $(@D)/logs/6_views_check.log
+	@cd $(@D) && sha256sum $*.lef $*_slow.lib $*_typ.lib $*_fast.lib > $(@F)
+	@grep -h "WNS\|insertion" $(@D)/reports/6_views_*.timing.txt $(@D)/reports/6_views.clock_core_*_mid.txt
 
 # Flat clock and timing reports of the top with the partition's netlist and
 # parasitics, by the project's own scripts, one session per corner and mode

@@ -77,7 +77,7 @@ if {[llength $unclocked]} {
 
 # Write insertion and skew per clock and per level
 set table [open $prefix.txt w]
-puts $table "Clock arrivals at $corner, mode $mode, from $sdc"
+puts $table "Clock arrivals at $corner, mode $mode, from [shown_path $sdc]"
 puts $table [format "%-7s %-8s %6s %10s %10s %8s  %-50s %s" clock group pins "earliest" "insertion" skew "earliest pin" "latest pin"]
 set figures {}
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {

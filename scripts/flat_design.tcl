@@ -35,6 +35,26 @@ proc stop {text} {
   exit 1
 }
 
+# Give a path relative to the checkout, or to $PDK_ROOT for the kit's files, as reports show it
+proc shown_path {path} {
+  if {[file pathtype $path] ne "absolute"} {
+    return $path
+  }
+  # Normalize a name inside the build folder, so that a linked folder resolves.
+  set build_folder [file dirname [file normalize [file join $::root build name]]]
+  set bases [list $build_folder build/ $::root {}]
+  if {[info exists ::env(PDK_ROOT)] && $::env(PDK_ROOT) ne ""} {
+    lappend bases [file normalize $::env(PDK_ROOT)] {$PDK_ROOT/}
+  }
+  set full [file normalize $path]
+  foreach {base prefix} $bases {
+    if {[string first $base/ $full] == 0} {
+      return $prefix[string range $full [string length $base/] end]
+    }
+  }
+  return $path
+}
+
 proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }

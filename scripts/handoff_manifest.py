@@ -12,6 +12,7 @@ import tomllib
 from datetime import datetime, timezone
 from pathlib import Path
 
+ROOT = Path(__file__).resolve().parent.parent
 PARTITION = "lane_quad"
 TOP = "mirror_drive"
 CORNERS = ("slow", "typ", "fast")
@@ -39,13 +40,17 @@ def expected_views(build):
     ]
     views += [(f"{PARTITION}/{PARTITION}_{corner}.lib", partition / f"{PARTITION}_{corner}.lib") for corner in CORNERS]
     views += [(f"{PARTITION}/{PARTITION}_{corner}.spef", partition / f"6_final_{corner}.spef") for corner in CORNERS]
-    views += [(f"{PARTITION}/{PARTITION}_{mode}.sdc", Path("flow", PARTITION, f"{mode}.sdc")) for mode in MODES]
+    views += [(f"{PARTITION}/{PARTITION}_{mode}_{corner}.sdc", partition / f"{PARTITION}_{mode}_{corner}.sdc")
+              for mode in MODES for corner in CORNERS]
     views += [
         (f"{TOP}/{TOP}.gds", top / "6_final.gds"),
+        (f"{TOP}/{TOP}.lef", top / f"{TOP}.lef"),
         (f"{TOP}/{TOP}.v", top / "6_final.v"),
     ]
+    views += [(f"{TOP}/{TOP}_{corner}.lib", top / f"{TOP}_{corner}.lib") for corner in CORNERS]
     views += [(f"{TOP}/{TOP}_{corner}.spef", top / f"6_final_{corner}.spef") for corner in CORNERS]
-    views += [(f"{TOP}/{TOP}_{mode}.sdc", Path("flow", TOP, f"{mode}.sdc")) for mode in MODES]
+    views += [(f"{TOP}/{TOP}_{mode}_{corner}.sdc", top / f"{TOP}_{mode}_{corner}.sdc")
+              for mode in MODES for corner in CORNERS]
     return views
 
 
@@ -72,6 +77,20 @@ def write_budgets(configuration, target):
         writer.writerow(["mode", "direction", "ports", "min_ns", "max_ns", "driving_cell", "load_ff"])
         writer.writerows(rows)
     progress(f"{len(rows)} budget rows from {configuration}")
+
+
+# Give a path relative to the checkout, or to $PDK_ROOT for the kit's files
+def shown(path):
+    path = Path(path)
+    if not path.is_absolute():
+        return str(path)
+    bases = [((ROOT / "build").resolve(), "build/"), (ROOT, "")]
+    if os.environ.get("PDK_ROOT"):
+        bases.append((Path(os.environ["PDK_ROOT"]).resolve(), "$PDK_ROOT/"))
+    for base, prefix in bases:
+        if path.resolve().is_relative_to(base):
+            return prefix + str(path.resolve().relative_to(base))
+    return str(path)
 
 
 def sha256(path):
@@ -167,13 +186,13 @@ def main():
         handle.write(f"Hand-off of {TOP} and {PARTITION}\n\n")
         handle.write(f"date      {date}\n")
         handle.write(f"commit    {commit} ({state})\n")
-        handle.write(f"kit       {kit}/ihp-sg13g2\n")
+        handle.write(f"kit       {shown(Path(kit, 'ihp-sg13g2'))}\n")
         for tool, text in tools.items():
             handle.write(f"{tool:<9} {text}\n")
         handle.write("\n")
         handle.write(f"{'sha256':<64}  {'bytes':>10}  {'file':<38}  source\n")
         for digest, size, name, source in rows:
-            handle.write(f"{digest}  {size:>10}  {name:<38}  {source}\n")
+            handle.write(f"{digest}  {size:>10}  {name:<38}  {shown(source)}\n")
     with open(staging / "SHA256SUMS", "w") as handle:
         for digest, size, name, source in rows:
             handle.write(f"{digest}  {name}\n")

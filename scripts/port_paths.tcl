@@ -212,7 +212,7 @@ foreach {side label} {max setup min hold} {
 
 # Write the excerpt, with every section
 set out [open $prefix.txt w]
-puts $out "Port paths, $mode mode, $corner corner, flat with extracted parasitics, from $sdc"
+puts $out "Port paths, $mode mode, $corner corner, flat with extracted parasitics, from [shown_path $sdc]"
 puts $out "\nLink and code pins (inside: first pin inside to register, or clock pin of the register to the port's driver)"
 puts $out [join $summaries "\n"]
 puts $out "\nClock insertion inside each instance (late)"

@@ -94,10 +94,31 @@ own-antenna-strict:
 	$(call own_run,antenna_strict,$(OWN_ANTENNA) $(BUILD)/mirror_drive/6_final.gds mirror_drive \
 	  $(OWN_DIR)/antenna_strict/mirror_drive $(BUILD)/mirror_drive/6_final.odb $(BUILD)/lane_quad/6_final.odb)
 
+# Stand-alone hand-off constraints of a level against the flow's, one mode and corner a pair of sessions
+# The flow's constraints are read on the final database with the sign-off helper, and the
+# stand-alone ones on the final netlist in plain sta. Both sessions must hold the same
+# constraints and give every endpoint the same setup and hold slack.
+OWN_HANDOFF_MODES ?= func shift
+OWN_HANDOFF_CORNERS ?= slow typ fast
+OWN_HANDOFF_DIR = $(OWN_DIR)/handoff_sdc
+
+# Time one level, mode and corner with the flow's constraints, then with a stand-alone file
+# $(1) is the level, $(2) the mode, $(3) the corner, $(4) the stand-alone file and $(5) the figures' prefix.
+define own_handoff_timing
+{ env BUILD=$(BUILD) THREADS=$(OWN_THREADS) LEVEL=$(1) MODE=$(2) CORNER=$(3) FIGURES=$(5)_flow.tsv \
+    $(OWN_OPENROAD) scripts/handoff_sdc_timing.tcl && \
+  env BUILD=$(BUILD) THREADS=$(OWN_THREADS) LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(4) FIGURES=$(5)_handoff.tsv \
+    REFERENCE=$(5)_flow.tsv $(OWN_STA) scripts/handoff_sdc_timing.tcl; }
+endef
+
+own-handoff-sdc-%: handoff-sdc-%
+	$(call own_sweep,handoff_sdc_$*,$(OWN_HANDOFF_MODES),$(OWN_HANDOFF_CORNERS),\
+	  $(call own_handoff_timing,$*,$$FIRST,$$SECOND,$(BUILD)/$*/$*_$${FIRST}_$${SECOND}.sdc,$(OWN_HANDOFF_DIR)/$*_$${FIRST}_$${SECOND}))
+
 # Every check of a level, each run even when another fails
-OWN_CHECKS_lane_quad = own-utilization own-scan-shift-lane_quad own-antenna-strict-lane_quad
+OWN_CHECKS_lane_quad = own-utilization own-scan-shift-lane_quad own-antenna-strict-lane_quad own-handoff-sdc-lane_quad
 OWN_CHECKS_mirror_drive = own-flat-timing own-clock-report own-clock-slew own-hold-share own-scan-shift own-xcheck \
-  own-antenna-strict own-port-paths
+  own-antenna-strict own-port-paths own-handoff-sdc-mirror_drive
 
 own-checks-%:
 	@failed=""; for check in $(OWN_CHECKS_$*); do \
@@ -221,12 +242,40 @@ test-own-antenna-strict:
 	  env ANTENNA_TIMEOUT=0.5 $(OWN_ANTENNA) $(OWN_TESTS)/antenna_long_wire.gds antenna_long_wire \
 	  $(OWN_TESTS)/antenna_strict_time_out)
 
+# Stand-alone constraints with one budget moved to a late register, and with one output delay dropped
+OWN_HANDOFF_TEST = $(OWN_TESTS)/handoff_sdc/lane_quad_func_slow
+
+test-own-handoff-sdc:
+	@mkdir -p $(OWN_TESTS)/handoff_sdc
+	env BUILD=$(BUILD) THREADS=$(OWN_THREADS) LEVEL=lane_quad MODE=func CORNER=slow TARGET=$(OWN_HANDOFF_TEST).sdc \
+	  $(OWN_OPENROAD) scripts/handoff_sdc.tcl > $(OWN_HANDOFF_TEST).log 2>&1
+	sed -f tests/cases/handoff_sdc_reference_moved.sed $(OWN_HANDOFF_TEST).sdc > $(OWN_HANDOFF_TEST)_moved.sdc
+	sed -f tests/cases/handoff_sdc_output_dropped.sed $(OWN_HANDOFF_TEST).sdc > $(OWN_HANDOFF_TEST)_dropped.sdc
+	@for case in moved dropped; do ! cmp -s $(OWN_HANDOFF_TEST).sdc $(OWN_HANDOFF_TEST)_$$case.sdc || \
+	  { echo "test handoff_sdc: the $$case case changed nothing in $(OWN_HANDOFF_TEST).sdc"; exit 1; }; done
+	$(call own_expect_failure,handoff_sdc_reference_moved,^FAIL handoff_sdc_timing: .* [0-9]+ endpoint slacks differ,\
+	  $(call own_handoff_timing,lane_quad,func,slow,$(OWN_HANDOFF_TEST)_moved.sdc,$(OWN_HANDOFF_TEST)_moved))
+	$(call own_expect_failure,handoff_sdc_output_dropped,^FAIL handoff_sdc_timing: .* [0-9]+ setup endpoints against [0-9]+,\
+	  $(call own_handoff_timing,lane_quad,func,slow,$(OWN_HANDOFF_TEST)_dropped.sdc,$(OWN_HANDOFF_TEST)_dropped))
+
+# The top's abstract with a DAC pin left out and its Metal4 obstruction cut back below the keep-out
+test-own-abstract:
+	@mkdir -p $(OWN_TESTS)
+	sed -f tests/cases/abstract_pin_and_keepout.sed $(BUILD)/mirror_drive/mirror_drive.lef \
+	  > $(OWN_TESTS)/mirror_drive_open.lef
+	$(call own_expect_failure,abstract_pin_and_keepout,^FAIL check_abstract: 4 problem,\
+	  env BUILD=$(BUILD) LEF=$(OWN_TESTS)/mirror_drive_open.lef $(OWN_OPENROAD) scripts/check_abstract.tcl)
+	@grep -q "^problem: port dac15_load (SIGNAL) has no pin$$" $(OWN_TESTS)/abstract_pin_and_keepout.log || \
+	  { echo "test abstract_pin_and_keepout: the missing pin was not named"; exit 1; }
+	@grep -q "^problem: Metal4 leaves .* of the keep-out unobstructed$$" $(OWN_TESTS)/abstract_pin_and_keepout.log || \
+	  { echo "test abstract_pin_and_keepout: the open keep-out was not named"; exit 1; }
+
 # Every bad input, and the ones that need only placed databases
 test-own-checks-ci: test-own-xcheck test-own-scan-shift test-own-hold-share test-own-utilization test-own-antenna-strict
 
 test-own-checks:
 	@failed=""; for test in test-own-checks-ci test-own-flat-timing test-own-clock-report test-own-clock-slew \
-	    test-own-port-paths; do \
+	    test-own-port-paths test-own-handoff-sdc test-own-abstract; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$test || failed="$$failed $$test"; done; \
 	  if [ -n "$$failed" ]; then echo "bad-input tests failed:$$failed"; exit 1; fi; \
 	  echo "bad-input tests: every check failed as required"
@@ -234,7 +283,7 @@ test-own-checks:
 .PHONY: own-flat-timing own-clock-report own-clock-slew own-hold-share own-utilization own-scan-shift-lane_quad \
   own-scan-shift own-xcheck own-antenna-strict-lane_quad own-antenna-strict own-checks test-own-flat-timing \
   test-own-clock-report test-own-clock-slew test-own-hold-share test-own-utilization test-own-scan-shift \
-  test-own-xcheck test-own-antenna-strict test-own-checks-ci test-own-checks
+  test-own-xcheck test-own-antenna-strict test-own-abstract test-own-checks-ci test-own-checks
 
 # Link and code paths of every partition instance, one mode and corner a session
 own-port-paths:
@@ -250,4 +299,4 @@ test-own-port-paths:
 	  TOP_NETLIST=$(OWN_TESTS)/mirror_drive_code_renamed.v PARTITION_NETLIST=$(OWN_TESTS)/lane_quad_code_renamed.v \
 	  OUT_DIR=$(OWN_TESTS)/port_paths_code_renamed $(OWN_STA) scripts/port_paths.tcl)
 
-.PHONY: own-port-paths test-own-port-paths
+.PHONY: own-port-paths test-own-port-paths test-own-handoff-sdc

@@ -22,7 +22,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view leaves out the clock ports' drivers, since the model would add
+# their delay to every arc and the chip's own clock buffers drive those ports.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk ts_clk hclk}]
+}
 set_load 0.02 [all_outputs]
 
 # Core: DAC channels

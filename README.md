@@ -65,8 +65,8 @@ CI runs it through `.ci/run`, which installs the Debian packages that it uses. I
 
 | Level | Views |
 |---|---|
-| `lane_quad` | GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, SDC for `func` and `shift`, and the port budgets |
-| `mirror_drive` | GDS, netlist, SPEF at each corner, SDC for `func` and `shift` |
+| `lane_quad` | GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, stand-alone SDC for `func` and `shift` at each corner, and the port budgets |
+| `mirror_drive` | GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, stand-alone SDC for `func` and `shift` at each corner |
 
 The integration notes (`doc/integration.rst`) give the partition's port budgets and their inside share on each instance, its clock insertion and how the top's tree allows for it, supplies, pins, the keep-out, antennas at the partition's edge, fill and density, and what must not change without a new sign-off.
 
@@ -85,8 +85,10 @@ The project needs, on the PATH: the `signoff` command (the project's sign-off; i
 | `make model` | the Murphi models of half ownership, credits and arbitration (outside CI) |
 | `make handoff-lane_quad` | the partition from RTL to GDS, LEF, per-corner Liberty, netlist and SPEF |
 | `make gds-mirror_drive` | the top from RTL to its routed database and GDS, on the partition's views |
+| `make handoff-mirror_drive` | the top to GDS, LEF and per-corner Liberty, on the partition's views |
+| `make handoff-sdc` | each level's stand-alone SDC for every mode and corner, with the port budgets resolved on the final layouts |
 | `make handoff` | both levels, then every hand-off view copied and listed in `build/handoff/` |
-| `make own-checks` | the project's own sign-off scripts on the final databases: flat timing, clock report and slew, hold share, utilization, scan shift, reset X-check, the strict antenna deck on both levels' GDS, and the port paths of each instance |
+| `make own-checks` | the project's own sign-off scripts on the final databases: flat timing, clock report and slew, hold share, utilization, scan shift, reset X-check, the strict antenna deck on both levels' GDS, the port paths of each instance, and the stand-alone SDC of each level timed against the flow's |
 | `make own-port-paths` | hold, setup and inside share of the `lk_*` and `cd_*` paths of each instance, per mode and corner |
 | `make test-own-checks` | each own check on a bad input, which it must fail |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and the own checks |
