@@ -765,8 +765,11 @@ proc ladder_order {levels first second} {
 }
 
 # Remove buffers left with no loads, and their output nets
+# The nets are taken in name order: their handles' text is a memory address,
+# whose order changes from run to run and with it the database's object order.
 proc remove_unloaded_buffers {nets} {
-  foreach net [lsort -unique $nets] {
+  foreach name [lsort -unique [lmap net $nets {$net getName}]] {
+    set net [[block_db] findNet $name]
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0]
     if {$driver eq "" || [llength [input_iterms $net]]} {
       continue
