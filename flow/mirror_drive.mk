@@ -194,6 +194,23 @@ $(TOP_BUILD)/6_views.txt: $(BUILD)/%/6_views.txt: $(BUILD)/%/6_views.stamp
 	@cd $(@D) && sha256sum $*.lef $*_slow.lib $*_typ.lib $*_fast.lib > $(@F)
 	@grep -h "WNS\|insertion" $(@D)/reports/6_views_*.timing.txt $(@D)/reports/6_views.clock_core_*_mid.txt
 
+# Clock power of the top's trees by role at one stage, typical corner
+# The switching activity is the annotation that a sign-off power run writes
+# from the bench's workload. A stage with a typical SPEF is read with it, an
+# earlier one with wires estimated from placement.
+CLOCK_POWER_STAGE ?= 6_final
+CLOCK_POWER_ACTIVITY ?= $(BUILD)/signoff/$(TOP)/activity/activity.tcl
+
+clock-power:
+	@test -r $(CLOCK_POWER_ACTIVITY) || { echo "clock-power: no activity in $(CLOCK_POWER_ACTIVITY)"; exit 1; }
+	env $(TOP_ENV) STAGE=$(CLOCK_POWER_STAGE) ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
+	  SPEF=$(wildcard $(TOP_BUILD)/$(CLOCK_POWER_STAGE)_typ.spef) \
+	  $(OPENROAD) -exit -no_init $(TOP_FLOW)/clock_power.tcl > $(TOP_BUILD)/logs/$(CLOCK_POWER_STAGE)_clock_power.log 2>&1 || \
+	  { tail -5 $(TOP_BUILD)/logs/$(CLOCK_POWER_STAGE)_clock_power.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/$(CLOCK_POWER_STAGE).tree_power.txt
+
+.PHONY: clock-power
+
 # Flat clock and timing reports of the top with the partition's netlist and
 # parasitics, by the project's own scripts, one session per corner and mode
 FLAT_DIR = $(TOP_BUILD)/reports/flat

@@ -148,6 +148,11 @@ modes = ["shift"]
 from = ["core_rst_n", "ts_rst_n", "hresetn"]
 reason = "in test mode the reset synchronizers are bypassed and the reset ports, held inactive during shift, drive the flops directly"
 
+# Power of the top's clock trees at the typical corner on the bench's workload
+[[goal]]
+figure = "clock_power_mw"
+max = 5.0
+
 # Feed points of the pad ring's supplies, two on each edge of the core ring
 [power]
 sources.VDD = [["TopMetal2", 885.0, 8.68], ["TopMetal2", 1765.0, 8.68], ["TopMetal2", 885.0, 3646.58], ["TopMetal2", 1765.0, 3646.58], ["TopMetal1", 6.16, 1217.0], ["TopMetal1", 6.16, 2433.0], ["TopMetal1", 2643.92, 1133.0], ["TopMetal1", 2643.92, 2266.0]]

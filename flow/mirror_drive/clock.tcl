@@ -106,12 +106,13 @@ foreach domain {core link fabric} {
 
 # Drive gates that clock other gates by a buffer, and balance what is below them
 set gate_groups {}
-set leaf_nets {}
+set gated_leaf_nets {}
+set free_leaf_nets {}
 foreach domain {core link fabric} {
   foreach root [dict get $roots $domain] {
     switch [dict get $root kind] {
-      gate {lappend leaf_nets {*}[gate_tree $domain [$block findInst [dict get $root name]] $free_buffer]}
-      free {lappend leaf_nets [[clock_output [$block findInst [dict get $root name]]] getName]}
+      gate {lappend gated_leaf_nets {*}[gate_tree $domain [$block findInst [dict get $root name]] $gate_chain_buffer]}
+      free {lappend free_leaf_nets [[clock_output [$block findInst [dict get $root name]]] getName]}
     }
   }
 }
@@ -270,19 +271,43 @@ foreach port [list $core_clock_port $link_clock_port $fabric_clock_port] {
 }
 
 # Build the leaf trees below every gate and every group's ungated registers
-clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $clock_max_fanout -distance_between_buffers $cts_buffer_distance \
-  -apply_ndr none -dont_use_dummy_load -obstruction_aware
+clock_tree_synthesis -clk_nets [join [concat $gated_leaf_nets $free_leaf_nets] " "] -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer -sink_clustering_enable -sink_clustering_size $clock_max_fanout \
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load -obstruction_aware
+
+# Upsize the buffers of the gated leaf trees
+# They switch only when their gate passes the clock, so strong buffers cost
+# little there and keep the deep trees from setting every root's delay.
+set upsized 0
+foreach name $gated_leaf_nets {
+  foreach net [clock_network_nets [$block findNet $name] 0] {
+    foreach iterm [input_iterms $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_buffer $inst] && [string match clkbuf* [$inst getName]] && [dict exists $gated_leaf_sizes $master]} {
+        replace_cell [$inst getName] [dict get $gated_leaf_sizes $master]
+        incr upsized
+      }
+    }
+  }
+}
+puts "Clock: $upsized gated leaf tree buffers upsized"
 pull_root_buffers
 foreach port [list $core_clock_port $link_clock_port $fabric_clock_port] {
   split_wide_clock_nets $port $clock_max_fanout $chain_buffer
 }
 detailed_placement
 estimate_parasitics -placement
+foreach domain {core link fabric} {
+  mark_gated_delay $domain [dict get $roots $domain]
+}
+foreach group $gate_groups {
+  mark_gated_delay {*}$group
+}
 
 foreach group $gate_groups {
   lassign $group domain members
-  balance_domain $domain $members [list latest_of $members] 0
+  balance_domain $domain $members [list latest_of $members 0] 0
 }
 
 set core_target [balance_domain core [dict get $roots core] [list latest_of [dict get $roots core]]]

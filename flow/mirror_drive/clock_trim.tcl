@@ -51,8 +51,9 @@ proc trim_centres {roots} {
 # Find the roots of each domain and their own delay buffers
 # A root's chain ends in a buffer named ..._root<n>_<k> or, for a partition,
 # clock_core_partition<row>_<k>. Its own delay buffers are named after that
-# buffer with _delay<serial> and stand in the chain in the order of their
-# serials. The first two are the ones that sizing trims.
+# buffer with _delay<serial> and stand in the order of their serials, in the
+# chain or, for a clock gate, behind the gate. The first two are the ones that
+# sizing trims.
 proc trim_roots {} {
   set roots [dict create]
   set delays [dict create]
@@ -73,43 +74,21 @@ proc trim_roots {} {
   dict for {key names} $ends {
     lassign [split $key ,] domain chain
     set ordered [lsort -integer -index 1 [lmap name $names {list $name [lindex [split $name _] end]}]]
-    set head [lindex $ordered 0 0]
     set end [lindex $ordered end 0]
     set own [expr {[dict exists $delays $end] ? [lmap entry [lsort -integer -index 0 [dict get $delays $end]] {lindex $entry 1}] : {}}]
-    dict set roots $domain $end [dict create head $head delays $own \
+    dict set roots $domain $end [dict create delays $own \
       sinks [trim_root_sinks [clock_output [[block_db] findInst $end]]]]
   }
   return $roots
 }
 
-# Input net of the rung before the one that drives a chain's head, if any
-proc earlier_rung {head} {
-  set input [[[block_db] findInst $head] findITerm A]
-  set driver ""
-  foreach iterm [[$input getNet] getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match *_rung* [$driver getName]]} {
-    return ""
-  }
-  set net [[$driver findITerm A] getNet]
-  if {[llength [input_iterms $net]] >= $::clock_max_fanout} {
-    return ""
-  }
-  return $net
-}
-
-# Add or remove whole delay buffers, or move a head up a rung, until each root
-# lies within the window that sizing can close around the target
+# Add or remove whole delay buffers until each root lies within the window that sizing can close around the target
 # The window runs from early units before the target to late units after it,
 # and each step is one unit.
 proc trim_whole_buffers {domain roots target early late} {
   set unit $::clock_delay_unit
   set added 0
   set removed 0
-  set moved 0
   for {set pass 0} {$pass < 4} {incr pass} {
     set centres [trim_centres $roots]
     set changed 0
@@ -130,19 +109,13 @@ proc trim_whole_buffers {domain roots target early late} {
         dict set roots $name delays [lrange $own 0 end-1]
         incr removed
         incr changed
-      } elseif {$slack < -$early * $unit && [set rung [earlier_rung [dict get $root head]]] ne ""} {
-        set input [[[block_db] findInst [dict get $root head]] findITerm A]
-        lappend ::trim_changed_nets [[$input getNet] getName] [$rung getName]
-        move_loads [list $input] $rung
-        incr moved
-        incr changed
       }
     }
     if {!$changed} {
       break
     }
   }
-  puts "Clock $domain re-trim: $added delay buffers added, $removed removed, $moved heads moved up a rung"
+  puts "Clock $domain re-trim: $added delay buffers added, $removed removed"
   return $roots
 }
 
@@ -218,7 +191,7 @@ proc trim_domain {domain roots} {
 
   # Raise the target to the latest root that can come no earlier, less what sizing can take
   dict for {name root} $roots {
-    if {![llength [dict get $root delays]] && [earlier_rung [dict get $root head]] eq ""} {
+    if {![llength [dict get $root delays]]} {
       set target [expr {max($target, [dict get $start $name] - 0.25 * $::clock_delay_unit)}]
     }
   }

@@ -103,36 +103,40 @@ set sram_core_clock_pins {A_BIST_CLK B_CLK B_BIST_CLK}
 set sram_link_clock_pins {A_CLK}
 # Liberty's fanout limit of 8 holds on every net of the trees, leaves included.
 set clock_max_fanout 8
+# Every buffer ahead of a clock gate switches on each edge, so each is the
+# smallest that keeps its slew: buf_8 on the trunk, spine and feeds, buf_4 on
+# the chains to the roots, and buf_1 for delay, which gives the most delay per
+# unit of energy among the buffers (0.096 ns for 0.011 pJ at the typical corner).
 # Trunk, spine and branch buffers stand this far apart at most.
-set trunk_buffer sg13g2_buf_16
+set trunk_buffer sg13g2_buf_8
 set trunk_step 500.0
-set chain_buffer sg13g2_buf_8
+set chain_buffer sg13g2_buf_4
 set chain_step 400.0
-set delay_buffer sg13g2_buf_2
+# Roots closer together than this share a chain to their middle.
+set root_cluster_size 500.0
+# The buffer at a clock gate's clock pin or a leaf tree's input drives one pin.
+set root_buffer sg13g2_buf_1
+set free_buffer sg13g2_buf_2
+set delay_buffer sg13g2_buf_1
 # Delay of one delay buffer driving the next, at the slow corner, in ns
-set clock_delay_unit 0.125
-set trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set free_buffer sg13g2_buf_8
+set clock_delay_unit 0.13
+set trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+# Buffers behind a gate that clocks other gates switch only with that gate, so
+# they are strong, which keeps the deepest roots from setting every root's delay.
+set gate_chain_buffer sg13g2_buf_8
 # Sinks of one gate or of a group's ungated registers that spread wider are
 # split among clones or buffers, so that each leaf tree stays compact.
 set clock_cluster_size 500.0
 # Each row tap stands this far west of its partition's clock pin.
 set tap_offset 25.0
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set cts_root_buffer sg13g2_buf_4
+# Leaf trees behind a gate are upsized a step, for the same reason.
+set gated_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
 set cts_buffer_distance 200
 # The slowest root of a domain gets this many delay buffers' worth of delay, so
 # that every root has at least one delay buffer to size.
 set clock_trim_reserve 1.0
-# Groups of at least this many roots share their delay on a ladder of rungs at
-# the group's place. A rung drives at most this many roots besides the next
-# rung, and a root leaves the ladder this many rungs short of its need, which
-# its own delay buffers make up. A rung drives more than one buffer's load, so
-# its delay is taken as this factor times the unit when the rungs are counted.
-set ladder_min_roots 3
-set ladder_taps 5
-set ladder_reserve 1
-set ladder_stage_factor 1.25
 # Late derate of the constraints, which flat timing applies inside the partitions
 set clock_late_derate 1.05
 

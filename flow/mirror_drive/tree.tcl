@@ -189,13 +189,16 @@ proc build_chain {prefix master points input_net loads} {
 # Insert buffers ahead of a chain's last buffer, at its place
 # The last buffer stands at the chain's end, so each new buffer drives only the
 # next one's input and adds about the same delay wherever the chain runs.
-proc chain_insert {names_var master count} {
+proc chain_insert {names_var master count {prefix ""}} {
   upvar 1 $names_var names
   set block [block_db]
   set last [$block findInst [lindex $names end]]
   lassign [iterm_point [$last findITerm A]] x y
+  if {$prefix eq ""} {
+    set prefix [lindex $names end]
+  }
   for {set index 0} {$index < $count} {incr index} {
-    set name [lindex $names end]_delay[incr ::clock_buffer_serial]
+    set name ${prefix}_delay[incr ::clock_buffer_serial]
     set inst [add_clock_buffer $name $master $x $y [[$last findITerm A] getNet]]
     move_loads [list [$last findITerm A]] [clock_output $inst]
     set names [linsert $names end-1 $name]
@@ -415,32 +418,81 @@ proc domain_roots {domain sinks group_of free_master} {
 }
 
 # Hang roots on a net by chains along clear paths from a point
-# Each chain ends in a buffer at its root, ahead of which its delay buffers go.
-# More roots than the fanout limit are split, by direction, among buffers of their own.
-proc attach_chains {key prefix members input_net from} {
-  set splits [expr {int(ceil(double([llength $members]) / $::clock_max_fanout))}]
+# Roots that stand close together share a chain to their middle, the cluster
+# chain, and each root then has a short chain of its own that ends in a buffer
+# at the root, ahead of which its delay buffers go. More clusters than the
+# fanout limit are split, by direction, among buffers of their own.
+proc attach_chains {key prefix members input_net from {master ""}} {
+  if {$master eq ""} {
+    set master $::chain_buffer
+  }
+  set size [expr {[string match *.gate $key] ? 0.0 : $::root_cluster_size}]
+  set clusters {}
+  foreach cluster [split_by_extent [lmap root $members {list $root [dict get $root point]}] $size] {
+    set pending [list $cluster]
+    while {[llength $pending]} {
+      set pending [lassign $pending part]
+      if {[llength $part] > $::clock_max_fanout} {
+        lappend pending {*}[split_by_extent $part 0.0 1]
+      } else {
+        lappend clusters $part
+      }
+    }
+  }
+  set keyed {}
+  foreach cluster $clusters {
+    lassign [centroid [lmap member $cluster {lindex $member 1}]] x y
+    lappend keyed [list [expr {atan2($y - [lindex $from 1], $x - [lindex $from 0])}] $cluster]
+  }
+  set clusters [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
+  set splits [expr {int(ceil(double([llength $clusters]) / $::clock_max_fanout))}]
   set inputs [list $input_net]
   if {$splits > 1} {
-    set keyed {}
-    foreach root $members {
-      lassign [dict get $root point] x y
-      lappend keyed [list [expr {atan2($y - [lindex $from 1], $x - [lindex $from 0])}] $root]
-    }
-    set members [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
     set inputs {}
     for {set index 0} {$index < $splits} {incr index} {
-      set split [add_clock_buffer ${prefix}_split$index $::chain_buffer {*}$from $input_net]
+      set split [add_clock_buffer ${prefix}_split$index $master {*}$from $input_net]
       lappend inputs [clock_output $split]
     }
   }
-  set index 0
-  foreach root $members {
-    set input [lindex $inputs [expr {$index * $splits / [llength $members]}]]
-    set path [clear_path $from [dict get $root point] $::blocked $::corridors_y $::corridors_x]
-    set end [outside_point [dict get $root point] $::blocked]
-    set ::root_chain($key,[dict get $root name]) [build_chain ${prefix}_root$index $::chain_buffer \
-      [concat [path_buffer_points $path $::chain_step] [list $end]] $input [dict get $root loads]]
-    incr index
+
+  # Build each cluster's chain, then each root's own chain from its end
+  set root_index 0
+  set cluster_index 0
+  foreach cluster $clusters {
+    set input [lindex $inputs [expr {$cluster_index * $splits / [llength $clusters]}]]
+    if {[string match *.gate $key]} {
+      set root [lindex $cluster 0 0]
+      set path [clear_path $from [dict get $root point] $::blocked $::corridors_y $::corridors_x]
+      set end [outside_point [dict get $root point] $::blocked]
+      set ::root_chain($key,[dict get $root name]) [build_chain ${prefix}_root$root_index $master \
+        [concat [path_buffer_points $path $::chain_step] [list $end]] $input [dict get $root loads]]
+      incr root_index
+      incr cluster_index
+      continue
+    }
+    set middle [outside_point [centroid [lmap member $cluster {lindex $member 1}]] $::blocked]
+    set path [clear_path $from $middle $::blocked $::corridors_y $::corridors_x]
+    set chain [build_chain ${prefix}_cluster$cluster_index $master \
+      [concat [path_buffer_points $path $::chain_step] [list $middle]] $input {}]
+    set ::cluster_chain($key,${prefix}_cluster$cluster_index) $chain
+    set ::cluster_roots($key,${prefix}_cluster$cluster_index) [lmap member $cluster {dict get [lindex $member 0] name}]
+    set cluster_net [clock_output [[block_db] findInst [lindex $chain end]]]
+    foreach member $cluster {
+      set root [lindex $member 0]
+      set end [outside_point [dict get $root point] $::blocked]
+      set path [clear_path $middle [dict get $root point] $::blocked $::corridors_y $::corridors_x]
+      set points [list $end]
+      if {[path_length $path] > $::chain_step} {
+        set points [concat [lrange [path_buffer_points $path $::chain_step] 1 end] $points]
+      }
+      set names [build_chain ${prefix}_root$root_index $master $points $cluster_net [dict get $root loads]]
+      if {![string match *.gate $key] && [dict get $root kind] in {gate free}} {
+        replace_cell [lindex $names end] $::root_buffer
+      }
+      set ::root_chain($key,[dict get $root name]) $names
+      incr root_index
+    }
+    incr cluster_index
   }
 }
 
@@ -467,7 +519,7 @@ proc gate_tree {domain inst free_master} {
   }
   set point [iterm_point [$inst findITerm GCLK]]
   set serial [incr ::clock_buffer_serial]
-  set drive [add_clock_buffer clock_${domain}_gate${serial}_drive $::chain_buffer {*}$point $gclk]
+  set drive [add_clock_buffer clock_${domain}_gate${serial}_drive $::gate_chain_buffer {*}$point $gclk]
   set net [clock_output $drive]
   move_loads $loads $net
   set leaves {}
@@ -485,7 +537,7 @@ proc gate_tree {domain inst free_master} {
     lappend members [dict create name [$free getName] kind free group gate$serial point $direct_point \
       loads [list [$free findITerm A]]]
   }
-  attach_chains $domain.gate clock_${domain}_gate$serial $members $net $point
+  attach_chains $domain.gate clock_${domain}_gate$serial $members $net $point $::gate_chain_buffer
   lappend ::gate_groups [list $domain.gate $members]
   return $leaves
 }
@@ -546,11 +598,41 @@ proc block_clock_tree_path {liberty pin} {
   return $found
 }
 
+# Put a gate root's own delay behind the gate, ahead of the buffer that the
+# gate drives, where it switches only when the gate passes the clock
+# The buffers keep the name of the root's chain end, so that the re-trim on the
+# extracted routes finds them as the root's own.
+proc mark_gated_delay {domain roots} {
+  foreach root $roots {
+    if {[dict get $root kind] ne "gate"} {
+      continue
+    }
+    set gate [[block_db] findInst [dict get $root name]]
+    set loads [input_iterms [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+      set ::gated_delay($domain,[dict get $root name]) [list [[[lindex $loads 0] getInst] getName]]
+    }
+  }
+}
+
+# Name of the list that holds a root's own delay buffers
+proc delay_site {domain name} {
+  if {[info exists ::gated_delay($domain,$name)]} {
+    return ::gated_delay($domain,$name)
+  }
+  return ::root_chain($domain,$name)
+}
+
+proc insert_root_delay {domain name count} {
+  chain_insert [delay_site $domain $name] $::delay_buffer $count [lindex $::root_chain($domain,$name) end]
+}
+
 # Balance the roots of a domain to a target arrival with delay buffers
 # Each group's feed first takes the delay that all its roots share, then each
-# root's chain takes the rest. Every root keeps at least one delay buffer of
-# its own where the target allows, and last its first two are sized so that
-# the root lands nearest the target. The target is taken once, before any change.
+# cluster chain the delay that its roots share, then each root the rest, a
+# gate behind itself. Every root keeps at least one delay buffer of its own
+# where the target allows, and last its first two are sized so that the root
+# lands nearest the target. The target is taken once, before any change.
 proc balance_domain {domain roots target_command {report 1}} {
   set unit $::clock_delay_unit
   set reserve [expr {$::clock_trim_reserve * $unit}]
@@ -578,8 +660,25 @@ proc balance_domain {domain roots target_command {report 1}} {
       chain_insert ::feed_chain($domain,$group) $::delay_buffer $count
     }
   }
-  if {$report} {
-    build_ladders $domain $roots $target
+
+  # Give each cluster chain the delay that all its roots share, unless they
+  # are all gates, which take their delay behind the gate
+  estimate_parasitics -placement
+  set arrivals [root_arrivals $roots]
+  foreach cluster [lsort [array names ::cluster_chain $domain,*]] {
+    set members $::cluster_roots($cluster)
+    if {![dict exists $arrivals [lindex $members 0]]} {
+      continue
+    }
+    set slacks [lmap name $members {expr {$target - [dict get $arrivals $name]}}]
+    set gated [lmap name $members {expr {[info exists ::gated_delay($domain,$name)] ? $name : [continue]}}]
+    if {[llength $gated] == [llength $members]} {
+      continue
+    }
+    set count [expr {int(floor(([tcl::mathfunc::min {*}$slacks] - $reserve) / $unit))}]
+    if {$count > 0} {
+      chain_insert ::cluster_chain($cluster) $::delay_buffer $count
+    }
   }
 
   # Add or remove whole delay buffers in each root's chain
@@ -595,12 +694,12 @@ proc balance_domain {domain roots target_command {report 1}} {
     foreach root $roots {
       set name [dict get $root name]
       set slack [expr {$target - [dict get $arrivals $name]}]
-      set delays [chain_delay_buffers $::root_chain($domain,$name)]
+      set delays [chain_delay_buffers [set [delay_site $domain $name]]]
       if {$slack > $high} {
-        chain_insert ::root_chain($domain,$name) $::delay_buffer [expr {int(floor(($slack - $high) / $unit)) + 1}]
+        insert_root_delay $domain $name [expr {int(floor(($slack - $high) / $unit)) + 1}]
         incr changed
       } elseif {$slack < $low && [llength $delays]} {
-        chain_remove ::root_chain($domain,$name) [lindex $delays 0]
+        chain_remove [delay_site $domain $name] [lindex $delays 0]
         incr changed
       }
     }
@@ -635,7 +734,7 @@ proc balance_domain {domain roots target_command {report 1}} {
     set name [dict get $root name]
     set late [late_arrivals [root_sinks $root]]
     puts $out [format "%-12s %-60s %6d %6d %6d %8.3f %8.3f %8.3f" [dict get $root group] $name \
-      [llength $late] [llength $::root_chain($domain,$name)] [llength [chain_delay_buffers $::root_chain($domain,$name)]] \
+      [llength $late] [llength $::root_chain($domain,$name)] [llength [chain_delay_buffers [set [delay_site $domain $name]]]] \
       [dict get $arrivals $name] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
   }
   foreach name [lsort [array names ::feed_chain $domain,*]] {
@@ -645,148 +744,12 @@ proc balance_domain {domain roots target_command {report 1}} {
   return $target
 }
 
-# Hang the roots of each group on a ladder of delay buffers at the group's place
-# A root that needs n units of delay takes its input from the ladder's rung n,
-# less a reserve, so that the roots of a group share their delay down to the
-# rung that they leave at and keep only the rest in their own chains. A rung
-# drives the next one and a few roots at most. A root that a rung makes late
-# moves up a rung, since only its own delay buffers could be taken out.
-proc build_ladders {domain roots target} {
-  set block [block_db]
-  set unit $::clock_delay_unit
-  estimate_parasitics -placement
-  set arrivals [root_arrivals $roots]
-  set by_group [dict create]
-  foreach root $roots {
-    set group [dict get $root group]
-    if {[info exists ::feed_chain($domain,$group)]} {
-      dict lappend by_group $group $root
-    }
-  }
-  set ::ladder_levels [dict create]
-  dict for {group members} $by_group {
-    if {[llength $members] < $::ladder_min_roots} {
-      continue
-    }
-
-    # Take each root's rung from its need, earlier rungs taking the overflow
-    set levels [dict create]
-    foreach root $members {
-      set name [dict get $root name]
-      set need [expr {$target - [dict get $arrivals $name]}]
-      dict set levels $name [expr {max(0, int(floor($need / ($unit * $::ladder_stage_factor))) - $::ladder_reserve)}]
-    }
-    set levels [ladder_spread $levels]
-
-    # Build the rungs at the feed's end and move each root's chain onto its rung
-    set feed_end [$block findInst [lindex $::feed_chain($domain,$group) end]]
-    lassign [iterm_point [$feed_end findITerm X]] x y
-    set rungs [list [clock_output $feed_end]]
-    set height [tcl::mathfunc::max {*}[dict values $levels]]
-    for {set level 1} {$level <= $height} {incr level} {
-      set rung [add_clock_buffer clock_${domain}_${group}_rung$level $::delay_buffer $x $y [lindex $rungs end]]
-      lappend rungs [clock_output $rung]
-    }
-    set old_inputs {}
-    foreach root $members {
-      set name [dict get $root name]
-      set head [$block findInst [lindex $::root_chain($domain,$name) 0]]
-      set input [$head findITerm A]
-      lappend old_inputs [$input getNet]
-      move_loads [list $input] [lindex $rungs [dict get $levels $name]]
-    }
-    remove_unloaded_buffers $old_inputs
-    dict set ::ladder_levels $group $levels
-    dict set ::ladder_rungs $group $rungs
-  }
-
-  # Move roots that a rung makes late up a rung, a few times
-  for {set pass 0} {$pass < 3} {incr pass} {
-    detailed_placement
-    estimate_parasitics -placement
-    set arrivals [root_arrivals $roots]
-    set moved 0
-    dict for {group levels} $::ladder_levels {
-      set rungs [dict get $::ladder_rungs $group]
-      dict for {name level} $levels {
-        if {$level > 0 && [dict get $arrivals $name] > $target &&
-            ![ladder_full [ladder_counts $levels] [expr {$level - 1}]]} {
-          set head [$block findInst [lindex $::root_chain($domain,$name) 0]]
-          move_loads [list [$head findITerm A]] [lindex $rungs [expr {$level - 1}]]
-          dict set levels $name [expr {$level - 1}]
-          incr moved
-        }
-      }
-      dict set ::ladder_levels $group $levels
-    }
-    if {!$moved} {
-      break
-    }
-  }
-  dict for {group levels} $::ladder_levels {
-    puts [format "Clock %s group %s: a ladder of %d rungs for %d roots" $domain $group \
-      [expr {[llength [dict get $::ladder_rungs $group]] - 1}] [dict size $levels]]
-  }
-}
-
-# Spread roots over rungs so that no rung drives more than the set number of roots
-# Roots beyond that number move to the rung below, which is earlier, or when
-# the first rung is full, to the nearest later rung with room.
-proc ladder_spread {levels} {
-  set count [dict create]
-  foreach name [lsort -command [list ladder_order $levels] [dict keys $levels]] {
-    set level [dict get $levels $name]
-    while {$level > 0 && [ladder_full $count $level]} {
-      incr level -1
-    }
-    while {[ladder_full $count $level]} {
-      incr level
-    }
-    dict incr count $level
-    dict set levels $name $level
-  }
-  return $levels
-}
-
-proc ladder_full {count level} {
-  return [expr {[dict exists $count $level] && [dict get $count $level] >= $::ladder_taps}]
-}
-
-proc ladder_counts {levels} {
-  set count [dict create]
-  foreach level [dict values $levels] {
-    dict incr count $level
-  }
-  return $count
-}
-
-proc ladder_order {levels first second} {
-  return [expr {[dict get $levels $second] - [dict get $levels $first]}]
-}
-
-# Remove buffers left with no loads, and their output nets
-# The nets are taken in name order: their handles' text is a memory address,
-# whose order changes from run to run and with it the database's object order.
-proc remove_unloaded_buffers {nets} {
-  foreach name [lsort -unique [lmap net $nets {$net getName}]] {
-    set net [[block_db] findNet $name]
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0]
-    if {$driver eq "" || [llength [input_iterms $net]]} {
-      continue
-    }
-    set inst [$driver getInst]
-    puts "Clock: removed [$inst getName] with no loads"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-}
-
 # Size the first two delay buffers of each root's chain to bring it nearest the target
 proc trim_chains {domain roots target} {
   set trims [dict create]
   foreach root $roots {
     set name [dict get $root name]
-    set buffers [lrange [chain_delay_buffers $::root_chain($domain,$name)] 0 1]
+    set buffers [lrange [chain_delay_buffers [set [delay_site $domain $name]]] 0 1]
     foreach buffer $buffers {
       replace_cell $buffer $::delay_buffer
     }
@@ -832,10 +795,13 @@ proc trim_chains {domain roots target} {
   }
 }
 
-# Latest mean arrival over roots, plus the reserve for trimming
-proc latest_of {roots} {
+# Latest mean arrival over roots, plus a reserve for trimming, in delay units
+proc latest_of {roots {reserve ""}} {
+  if {$reserve eq ""} {
+    set reserve $::clock_trim_reserve
+  }
   set arrivals [root_arrivals $roots]
-  return [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] + $::clock_trim_reserve * $::clock_delay_unit}]
+  return [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] + $reserve * $::clock_delay_unit}]
 }
 
 proc root_arrivals {roots} {
@@ -940,37 +906,50 @@ proc report_domain_clock {stage domain port macro_pins label side} {
   puts $line
 }
 
+# Role of a clock tree instance, as "domain kind", or "" for none
+proc clock_role {inst} {
+  set name [$inst getName]
+  if {[is_clock_gate $inst]} {
+    return [expr {[string match *_clone* $name] ? "gate clone" : "gate"}]
+  }
+  if {![is_buffer $inst]} {
+    return ""
+  }
+  if {[regexp {^clock_([a-z]+)_.*_delay[0-9]+$} $name -> domain]} {
+    return "$domain delay"
+  } elseif {[regexp {^clock_([a-z]+)_(trunk|spine|tap|partition)} $name -> domain kind]} {
+    return "$domain $kind"
+  } elseif {[regexp {^clock_([a-z]+)_.*_feed_} $name -> domain]} {
+    return "$domain feed"
+  } elseif {[regexp {^clock_([a-z]+)_.*_rung[0-9]+$} $name -> domain]} {
+    return "$domain rung"
+  } elseif {[regexp {^clock_([a-z]+)_gate[0-9]+_(drive|direct)} $name -> domain kind]} {
+    return "$domain $kind"
+  } elseif {[regexp {^clock_([a-z]+)_.*_cluster[0-9]+_[0-9]+$} $name -> domain]} {
+    return "$domain cluster"
+  } elseif {[regexp {^clock_([a-z]+)_.*_(root|split)} $name -> domain]} {
+    return "$domain chain"
+  } elseif {[regexp {^clock_([a-z]+)_.*_free} $name -> domain]} {
+    return "$domain free"
+  } elseif {[string match clkbuf* $name]} {
+    return "leaf tree"
+  }
+  return ""
+}
+
 # Write the buffers of each tree by kind
 proc report_tree_buffers {stage} {
   set counts [dict create]
   set areas [dict create]
   foreach inst [[block_db] getInsts] {
-    set name [$inst getName]
-    if {![is_buffer $inst]} {
+    set role [clock_role $inst]
+    if {$role eq "" || [is_clock_gate $inst]} {
       continue
     }
-    if {[regexp {^clock_([a-z]+)_.*_delay[0-9]+$} $name -> domain]} {
-      set kind delay
-    } elseif {[regexp {^clock_([a-z]+)_(trunk|spine|tap|partition)} $name -> domain kind]} {
-    } elseif {[regexp {^clock_([a-z]+)_.*_feed_} $name -> domain]} {
-      set kind feed
-    } elseif {[regexp {^clock_([a-z]+)_.*_rung[0-9]+$} $name -> domain]} {
-      set kind rung
-    } elseif {[regexp {^clock_([a-z]+)_gate[0-9]+_(drive|direct)} $name -> domain kind]} {
-    } elseif {[regexp {^clock_([a-z]+)_.*_(root|split)} $name -> domain kind]} {
-      set kind chain
-    } elseif {[regexp {^clock_([a-z]+)_.*_free} $name -> domain]} {
-      set kind free
-    } elseif {[string match clkbuf* $name]} {
-      set domain leaf
-      set kind tree
-    } else {
-      continue
-    }
-    dict incr counts "$domain $kind"
+    dict incr counts $role
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    dict set areas "$domain $kind" [expr {[dict exists $areas "$domain $kind"] ? [dict get $areas "$domain $kind"] + $area : $area}]
+    dict set areas $role [expr {[dict exists $areas $role] ? [dict get $areas $role] + $area : $area}]
   }
   set lines [list "$stage clock tree buffers by domain and kind" [format "  %-20s %5s %10s" kind count "area um2"]]
   set total_count 0
