@@ -17,16 +17,16 @@ lane_quad,wire_length_um,413631
 mirror_drive,bench_field_cycles,1024
 mirror_drive,bench_read_to_code_cycles,11
 mirror_drive,bench_reload_cycles,1070
-mirror_drive,cell_area_um2,266038
+mirror_drive,cell_area_um2,258459
 mirror_drive,core_area_um2,9.42097e+06
 mirror_drive,die_area_um2,9.6725e+06
-mirror_drive,excepted_endpoints,3202
+mirror_drive,excepted_endpoints,3204
 mirror_drive,exceptions,25
-mirror_drive,hold_slack_ns,0.11482
+mirror_drive,hold_slack_ns,0.071773
 mirror_drive,max_delays_ns,50
 mirror_drive,period_ns,10
-mirror_drive,power_mw,17.9094
-mirror_drive,setup_slack_ns,0.290606
+mirror_drive,power_mw,13.1155
+mirror_drive,setup_slack_ns,0.395572
 mirror_drive,synth_cells,6310
-mirror_drive,timed_endpoints,16590
-mirror_drive,wire_length_um,2.02102e+06
+mirror_drive,timed_endpoints,16592
+mirror_drive,wire_length_um,1.98571e+06
