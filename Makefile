@@ -24,6 +24,7 @@ help:
 	@echo "make model            Murphi models of the field-buffer protocol"
 	@echo "make handoff          both levels to GDS and every hand-off view in build/handoff"
 	@echo "make handoff-sdc      stand-alone SDC of both levels for each mode and corner"
+	@echo "make clock-power      the top's clock power by role at one stage"
 	@echo "make own-checks       the project's own sign-off scripts on the final layouts"
 	@echo "make signoff          every level to GDS, then the sign-off runs and own checks"
 	@echo "make images           small layout pictures for runs/images"

@@ -153,3 +153,43 @@ The third review read the first signed-off layouts and their records against the
      - moderate
      - The final hold stage reads the load limits of every cell and SRAM pin and the slew limits of the SRAM pins from the slow views, and buffers each driver whose extracted load, and each SRAM input whose extracted slew, is over 85% of its limit. A buffer on a long net can route faster than its estimate, so the stage repairs hold a second time on the first round's extracted routes.
      - Sign-off ``electrical`` on the rebuilt top, fresh builds of the commits that had stopped, and the clean sign-off run.
+
+Hand-off and power review
+-------------------------
+
+This review read the release 1.0 hand-off as a chip integrator would use it, and the top's power on the bench's workload. Figures come from the records named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The top's clock network took 8.97 mW of 17.88 mW, 78% of the top's own logic power. Half of it went into 444 ``buf_8`` chains, one for each root from its group's place, and 15% into delay that no two roots shared.
+     - moderate
+     - Every buffer ahead of a clock gate is sized for its load, roots within 500 um share a cluster chain, a gate root's delay stands behind the gate, and the deepest roots are brought in by strong buffers where the clock is gated. The tree takes 4.20 mW, under a 5.0 mW goal in the top's sign-off configuration.
+     - Sign-off ``power`` and ``goals`` in the release 1.1 run of record, and the top clock power record with its breakdown, three attempts and before-and-after table.
+   * - H2
+     - Both levels' hand-off SDC sourced the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so an STA tool alone could not read them.
+     - serious
+     - ``make handoff-sdc`` writes each level's SDC for each mode and corner with every budget resolved to its reference pin. The pin differs between corners, so there is one file per corner. The flow's SDC is unchanged.
+     - Own check ``own-handoff-sdc`` on both levels: every endpoint's setup and hold slack and the held constraints equal the flow's, per mode and corner. Its bad-input test moves one budget's reference pin and drops one output delay, and both fail.
+   * - H3
+     - The top had no LEF or Liberty, so the chip could not place it inside the pad ring or time it.
+     - serious
+     - The top's abstract and its Liberty at the slow, typical and fast corners are written one corner a session, without the clock ports' driving cell, and listed in the manifest.
+     - ``scripts/check_abstract.tcl`` on every build (die size, every port, obstructions over the core and the keep-out), its bad-input test ``test-own-abstract``, and the manifest's bad-input test, which now names a top view.
+   * - H4
+     - Two builds of one commit at one thread count gave +0.296 and +0.152 ns of flat setup.
+     - moderate
+     - The tree stage removed unloaded buffers in the order of their handles' memory addresses. They are now taken by name, and the release 1.1 tree removes none there.
+     - Five kept builds compared stage by stage, the final hold stage rerun twice from one database (byte-identical), the new tree stage run twice (byte-identical), and the release 1.1 run of record against the development build (rebuild record).
+   * - H5
+     - The committed excerpts and the manifest gave absolute build and kit paths.
+     - minor
+     - The reports, the excerpt writer and the manifest write paths relative to the checkout, the build as ``build/`` and the kit as ``$PDK_ROOT``. The excerpts of sign-off runs and own checks are written by ``scripts/write_excerpts.sh`` from the saved logs, not copied by hand.
+     - The release 1.1 excerpts, searched for ``/work/``, ``/var/`` and ``/opt/``.

@@ -3,7 +3,7 @@ Integration notes
 
 The lane partition ``lane_quad`` is hardened once and placed four times in the top, as ``u_quad0`` to ``u_quad3``. Its link inputs arrive on the west edge from the top's launch registers, and its codes leave on the east edge to the top's capture registers. The one clock port, ``clk``, carries the top's core clock. You receive both levels as layouts, netlists, parasitics and constraints, and the partition also as an abstract and timing views.
 
-Unless a figure names another run, it was measured in the sign-off run of record of commit ede03e7, which is release 1.0.
+Unless a figure names another run, it was measured in the sign-off run of record of commit 0bef97e, which is release 1.1.
 
 Hand-off views
 --------------
@@ -42,7 +42,7 @@ Hand-off views
    * - ``mirror_drive/mirror_drive_<mode>_<corner>.sdc``
      - stand-alone top constraints, for ``func`` and ``shift`` at ``slow``, ``typ`` and ``fast``
 
-The top's abstract is checked against its final database when it is written (``scripts/check_abstract.tcl``): the die size, every port with its direction, layer and shapes, and obstructions over the core and the keep-out on every layer up to TopMetal1. The chip's router therefore takes no signal through the keep-out, and the monitor and its quiet supply are drawn there over the obstruction. The timing views leave out the constraints' 5% derate, so you apply your own. In the top's views the ``max_clock_tree_path`` of ``core_clk`` leaves out the partitions' own clock tree and reads below the minimum (2.490 against 3.505 ns at the slow corner). Balance your clock against the top's core insertion instead, which is 3.549 to 3.862 ns at the slow corner, midway between the early and late arrivals and without a driving cell (``build/mirror_drive/reports/6_views.clock_core_slow_mid.txt``, written with the views from the layouts of the sign-off run of record).
+The top's abstract is checked against its final database when it is written (``scripts/check_abstract.tcl``): the die size, every port with its direction, layer and shapes, and obstructions over the core and the keep-out on every layer up to TopMetal1. The chip's router therefore takes no signal through the keep-out, and the monitor and its quiet supply are drawn there over the obstruction. The timing views leave out the constraints' 5% derate, so you apply your own. In the top's views the ``max_clock_tree_path`` of ``core_clk`` leaves out the partitions' own clock tree and reads below the minimum (2.939 against 3.975 ns at the slow corner). Balance your clock against the top's core insertion instead, which is 3.996 to 4.312 ns at the slow corner, midway between the early and late arrivals and without a driving cell (``build/mirror_drive/reports/6_views.clock_core_slow_mid.txt``, written with the views from the layouts of the sign-off run of record).
 
 The SDC files need nothing but an STA tool. ``make handoff-sdc`` writes them from the flow's constraints on the final layouts, with each port budget resolved to the ``-reference_pin`` of the register nearest its clock's mean arrival, as sign-off resolves it. That register differs between corners, so read each file with its own corner's Liberty and SPEF, and read the cells' Liberty from ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, which sign-off reads. ``make own-handoff-sdc-lane_quad own-handoff-sdc-mirror_drive`` times every file in plain ``sta`` on the netlist and fails unless each endpoint's setup and hold slack is within 0.001 ns of the slack that the flow's constraints give on the database. For flat timing, read both netlists with the top linked, the top's SPEF, and the partition's SPEF once for each instance. ``scripts/flat_timing.tcl`` and ``scripts/port_paths.tcl`` do this, one corner and mode per session.
 
@@ -105,31 +105,31 @@ The inside share was measured in flat timing of both levels with extracted paras
      - ``cd_*`` fast
      - Crossing net of ``lk_*``, slow
    * - ``u_quad0``
-     - 0.009 to 0.484
-     - 0.512 to 1.338
+     - 0.008 to 0.484
+     - 0.512 to 1.322
      - 0.007 to 0.174
-     - 0.200 to 0.471
-     - up to 0.849
+     - 0.200 to 0.466
+     - up to 0.828
    * - ``u_quad1``
-     - 0.008 to 0.485
-     - 0.507 to 1.472
+     - 0.008 to 0.484
+     - 0.507 to 1.381
      - 0.007 to 0.174
-     - 0.199 to 0.510
-     - up to 0.861
+     - 0.199 to 0.484
+     - up to 0.860
    * - ``u_quad2``
-     - 0.009 to 0.485
-     - 0.508 to 1.340
-     - 0.006 to 0.174
-     - 0.200 to 0.472
-     - up to 0.885
-   * - ``u_quad3``
-     - 0.009 to 0.484
-     - 0.502 to 1.320
+     - 0.008 to 0.485
+     - 0.508 to 1.306
      - 0.007 to 0.174
-     - 0.198 to 0.466
-     - up to 0.852
+     - 0.200 to 0.462
+     - up to 0.881
+   * - ``u_quad3``
+     - 0.008 to 0.484
+     - 0.501 to 1.322
+     - 0.007 to 0.175
+     - 0.199 to 0.466
+     - up to 0.829
 
-Each side has 4.7 ns of the cycle at the slow corner (5.0 ns less the 0.3 ns uncertainty). An input uses at most 1.37 ns of it ahead of its register's setup, even with the whole crossing net counted inside. An output uses at most 1.58 ns, which is the 1.472 ns above plus 0.11 ns for the latest register's clock after the mean arrival. The crossing net of a code output adds at most 0.037 ns. The same run found a worst setup slack of 6.951 ns on these paths (``u_quad1/cd_strobe``, ``func``, slow) and a worst hold slack of 0.094 ns (``u_quad0/cd_code[28]``, ``func``, fast). ``shift`` gives the same hold slacks within 0.001 ns and 30 ns more setup slack.
+Each side has 4.7 ns of the cycle at the slow corner (5.0 ns less the 0.3 ns uncertainty). An input uses at most 1.37 ns of it ahead of its register's setup, even with the whole crossing net counted inside. An output uses at most 1.49 ns, which is the 1.381 ns above plus 0.11 ns for the latest register's clock after the mean arrival. The crossing net of a code output adds at most 0.036 ns. The same run found a worst setup slack of 6.641 ns on these paths (``u_quad1/cd_strobe``, ``func``, slow) and a worst hold slack of 0.079 ns (``u_quad0/lk_valid``, ``func``, fast). ``shift`` gives the same hold slacks within 0.001 ns and 30 ns more setup slack.
 
 Clocking the partition
 ----------------------
@@ -145,18 +145,18 @@ The top's row tap drives the partition's ``clk`` pin through a short chain of tw
      - Flat, late, mean
    * - slow
      - 1.165 to 1.391
-     - 1.281 to 1.485
-     - 1.373 to 1.374
+     - 1.300 to 1.505
+     - 1.392 to 1.394
    * - typ
      - 0.740 to 0.886
-     - 0.812 to 0.941
-     - 0.868 to 0.869
+     - 0.823 to 0.952
+     - 0.879 to 0.880
    * - fast
      - 0.498 to 0.600
-     - 0.546 to 0.633
-     - 0.583 to 0.584
+     - 0.551 to 0.638
+     - 0.588 to 0.589
 
-The flat figures count from the output of the top's buffer that drives ``clk``, so they include the route to the pin and the real slew there, and lie about 0.1 ns above the view at the slow corner. The four instances agree within 0.002 ns. The typical row's flat figures come from a run of the port path report at that corner on the same layouts (``runs/excerpts/port_paths_func_typ.txt``), since the sign-off run covers the slow and fast corners only. From ``core_clk``, the partitions' registers arrive at 3.889 to 4.160 ns at the slow corner, and the core skew over all four instances and every SRAM is 0.333 ns against the specification's 0.6 ns (``make own-clock-report``).
+The flat figures count from the output of the top's buffer that drives ``clk``, so they include the route to the pin and the real slew there, and lie about 0.1 ns above the view at the slow corner. The four instances agree within 0.002 ns. The typical row's flat figures come from a run of the port path report at that corner on the same layouts (``runs/excerpts/port_paths_func_typ.txt``), since the sign-off run covers the slow and fast corners only. From ``core_clk``, the partitions' registers arrive at 4.329 to 4.629 ns at the slow corner, and the core skew over all four instances and every SRAM is 0.345 ns against the specification's 0.6 ns (``make own-clock-report``).
 
 Pins and supplies
 -----------------
@@ -210,7 +210,7 @@ Antennas across the edge
 
 The abstract has no antenna data, so nets that cross the partition's edge can break the antenna rule in the assembled layout while the top's own check passes. The top's flow therefore places an ``sg13g2_antennanp`` beside each partition input and beside each gate that a partition output drives, before global routing. The kit's antenna deck passes most such nets, because it counts a driver that only a higher metal joins. A stricter copy of that deck runs on the top's GDS within ``make signoff``.
 
-In the sign-off run of record the strict deck found no gate over a limit in the partition. In the top, no gate of a net that crosses the partition's edge is over a limit. Four gates of one net inside the top stand at a ratio of 215.3 against 200, within the 220 that may stand: ``net3318``, driven by ``place3318`` (``sg13g2_buf_4``), which joins ``A_DIN[7]`` and ``A_DIN[23]`` of the field-buffer SRAMs ``u_buffer.g_sram[0]`` and ``u_buffer.g_sram[4]``. Every SRAM input counts the SRAM's own pin metal, which OpenROAD's antenna check leaves out, so the flow repairs those nets to a 15% margin.
+In the sign-off run of record the strict deck found no gate over a limit in the partition. In the top, no gate of a net that crosses the partition's edge is over a limit. Four gates of two nets inside the top stand over 200, within the 220 that may stand. Two stand at 209.1 on ``net3266``, driven by ``place3266`` (``sg13g2_buf_4``), which joins ``A_DIN[5]`` and ``A_DIN[21]`` of the field-buffer SRAMs ``u_buffer.g_sram[2]`` and ``u_buffer.g_sram[6]``. Two stand at 203.4 on ``u_receiver.g_row[3].row_address[1]``, at the input of the hold buffer ``hold7478``, with one diode. Every SRAM input counts the SRAM's own pin metal, which OpenROAD's antenna check leaves out, so the flow repairs those nets to a 15% margin.
 
 Metal fill and density
 ----------------------

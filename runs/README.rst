@@ -126,7 +126,17 @@ Each row is a run that decided something. Setup figures are the worst slack at t
      - 0, DRC and LVS pass
      - 266,087
      - signoff_clean, mirror_drive_hold, release_1.0
+   * - clock trees sized for power, cluster chains, gate delay behind the gates (commit 0bef97e, release 1.1)
+     - mirror_drive
+     - GDS, whole sign-off and release runs
+     - +0.365 (flat)
+     - 0
+     - +0.135 / +0.032 (flat)
+     - 0
+     - 0, DRC and LVS pass
+     - 258,459
+     - mirror_drive_clock_power, mirror_drive_rebuilds, release_1.1
 
 The first clean run failed sign-off on one SRAM output's load (64.08 fF against 64 fF). The run of 52c68ce gave SIGNOFF PASS, but a fresh build of that commit stopped in the flow, and the builds of 4220941 and 2a6fdd6 stopped at the hold stage's margin and failed on four open nets. The run of record, of ede03e7, gave SIGNOFF PASS on both levels and on their release runs (``signoff_clean``).
 
-The files in ``excerpts/`` come from the sign-off run of record, commit ede03e7: the clock, flat timing and port path files are written by ``scripts/write_excerpts.sh`` from that run's build, the typical-corner port path file by ``make own-port-paths`` on the same build, and the sign-off, own check, release and hand-off files are lines copied from its logs and manifest. ``excerpts/c48d20b/`` keeps the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images`` from the final layouts' pictures of that run.
+The files in ``excerpts/`` come from the release 1.1 run of record, commit 0bef97e. ``scripts/write_excerpts.sh`` wrote all of them from that run's build and saved logs, the typical-corner port path file from a run of ``make own-port-paths`` at that corner on the same build. ``excerpts/ede03e7/`` keeps the files of the release 1.0 run of record, whose full build and kit paths were rewritten afterwards by the same rule that the script now applies (relative to the checkout, ``build/`` and ``$PDK_ROOT``). ``excerpts/c48d20b/`` keeps the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images`` from the final layouts' pictures of the release 1.1 run.

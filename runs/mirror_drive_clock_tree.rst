@@ -3,6 +3,8 @@ Top clock tree
 
 The top's core tree is built by ``flow/mirror_drive/clock.tcl`` as the plan designs it: a root buffer beside ``core_clk`` at the middle of the south edge, a trunk of ``sg13g2_buf_16`` west along the south band and up the spine channel, and a binary spine with one tap per row, so that the four taps are equal by construction. From each tap a chain of two buffers drives the ``u_quad<k>`` clock pin, a west group at the tap takes the field-buffer SRAMs and the read and launch registers, and a branch through the channel above the partition feeds an east group with the row's code registers. Row 0's tap also feeds the south band. Each clock gate (moved to its loads and cloned per group), each SRAM's three core clock pins, and each group's ungated registers form a root with its own chain. Every root is balanced with delay buffers to the partition pin's arrival plus the partition's internal insertion from its timing view (1.278 ns), and TritonCTS builds only the leaf trees below the roots with at most 8 sinks a net. The link clock has its own root, a spine in the west band and a tap per SRAM pair. The fabric clock has one group in the south band.
 
+This record describes the tree of release 1.0. Release 1.1 keeps its trunk, spine, taps, groups and roots, but sizes every buffer ahead of a clock gate for its load, replaces the ladders by cluster chains shared by nearby roots, and puts a gate root's own delay behind the gate (``mirror_drive_clock_power``).
+
 Runs that shaped it
 -------------------
 

@@ -20,13 +20,13 @@ What was run
      - the top rebuilt from its final hold stage on; SIGNOFF PASS on ``lane_quad`` (30 checks) and ``mirror_drive`` (31 checks), every own check passed
    * - ``signoff run --release signoff/lane_quad.toml``, ``-j 3``
      - the same clone and layouts
-     - SIGNOFF PASS, 30 checks (``runs/excerpts/release_lane_quad.txt``)
+     - SIGNOFF PASS, 30 checks (``runs/excerpts/ede03e7/release_lane_quad.txt``)
    * - ``signoff run --release signoff/mirror_drive.toml``, ``-j 3``
      - the same clone and layouts
-     - SIGNOFF PASS, 31 checks (``runs/excerpts/release_mirror_drive.txt``)
+     - SIGNOFF PASS, 31 checks (``runs/excerpts/ede03e7/release_mirror_drive.txt``)
    * - ``make handoff``
      - the same clone, after ``make signoff``
-     - ``PASS handoff: 19 files, 143.3 MB in build/handoff, commit ede03e7 (clean)`` (``runs/excerpts/handoff_manifest.txt``)
+     - ``PASS handoff: 19 files, 143.3 MB in build/handoff, commit ede03e7 (clean)`` (``runs/excerpts/ede03e7/handoff_manifest.txt``)
    * - ``make handoff``, ``THREADS=3``, empty ``build/`` and ``HOME``
      - fresh clone of ede03e7
      - ``PASS handoff: 19 files, 143.3 MB in build/handoff, commit ede03e7 (clean)`` after 52 minutes; ``signoff run --only routing,parasitics,electrical`` passed on its top

@@ -1,7 +1,7 @@
 Clean sign-off runs
 ===================
 
-The sign-off of record is that of commit ede03e7. It was made in a fresh clone of commit 2a6fdd6, whose ``make signoff`` from an empty ``build/`` (``THREADS=8``, the top's flow at its own six threads, the own checks at three, empty ``HOME``) built both levels and failed on four open nets at the top. The clone was then moved to ede03e7, which changes only the top's final hold stage. ``make gds-mirror_drive`` rebuilt the top from that stage on, and ``make signoff`` then found every stage up to date by its inputs' content and ran the sign-off command on both levels and every own check. The tool's lines are in ``runs/excerpts/signoff_lane_quad.txt`` and ``runs/excerpts/signoff_mirror_drive.txt``, the own checks' lines in ``runs/excerpts/own_checks.txt``.
+The sign-off of record is that of commit ede03e7. It was made in a fresh clone of commit 2a6fdd6, whose ``make signoff`` from an empty ``build/`` (``THREADS=8``, the top's flow at its own six threads, the own checks at three, empty ``HOME``) built both levels and failed on four open nets at the top. The clone was then moved to ede03e7, which changes only the top's final hold stage. ``make gds-mirror_drive`` rebuilt the top from that stage on, and ``make signoff`` then found every stage up to date by its inputs' content and ran the sign-off command on both levels and every own check. The tool's lines are in ``runs/excerpts/ede03e7/signoff_lane_quad.txt`` and ``runs/excerpts/ede03e7/signoff_mirror_drive.txt``, the own checks' lines in ``runs/excerpts/ede03e7/own_checks.txt``.
 
 .. code-block:: text
 
@@ -111,7 +111,7 @@ The first signed-off layouts, of commit c48d20b, against the run of record. Flat
 
 The partition's figures are the same in both (155,033 um2 of cells, 413,631 um of wire, +0.761 ns of setup). Its power figure fell from 1.943 to 1.478 mW. The power check takes its activity from the bench's workload run, and the RTL and the bench changed after c48d20b; the cause was not traced further. The clock tree and hold records (``runs/mirror_drive_clock_tree.rst``, ``runs/mirror_drive_hold.rst``) give the causes of the other changes.
 
-Every clock figure of the specification holds at all four placements (``runs/excerpts/clock_*.txt``). At the slow corner the instances' registers arrive at 3.889 to 4.160 ns with 0.203 ns of skew in each, the core skew over all four, every SRAM and the top is 0.333 ns against 0.6 ns, and the link insertion is 1.826 ns against 3.5 ns. Hold on the ``lk_*`` and ``cd_*`` paths is at least +0.094 ns on every instance (``runs/excerpts/port_paths_*.txt``).
+Every clock figure of the specification holds at all four placements (``runs/excerpts/ede03e7/clock_*.txt``). At the slow corner the instances' registers arrive at 3.889 to 4.160 ns with 0.203 ns of skew in each, the core skew over all four, every SRAM and the top is 0.333 ns against 0.6 ns, and the link insertion is 1.826 ns against 3.5 ns. Hold on the ``lk_*`` and ``cd_*`` paths is at least +0.094 ns on every instance (``runs/excerpts/ede03e7/port_paths_*.txt``).
 
 What was not checked
 --------------------

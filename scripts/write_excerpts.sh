@@ -1,11 +1,12 @@
 #!/bin/bash
 # Run excerpts
 #
-# scripts/write_excerpts.sh BUILD OUT
+# scripts/write_excerpts.sh BUILD OUT [NAME=LOG[@LEVEL|@own] ...], from the repository root
 
 set -eu
 build=$1
 out=$2
+shift 2
 own=$build/own_checks
 mkdir -p "$out"
 written=()
@@ -56,9 +57,32 @@ for file in "$own"/port_paths/*_{slow,fast}.txt; do
   written+=("$out/port_paths_$(basename "$file")")
 done
 
+# Keep the result lines of saved logs, a level's sign-off run (@LEVEL) or the
+# own checks (@own), or a whole file
+for entry in "$@"; do
+  name=${entry%%=*}
+  source=${entry#*=}
+  log=${source%@*}
+  part=$([ "$source" != "$log" ] && echo "${source##*@}" || true)
+  [ -s "$log" ] || fail "$log is missing"
+  if [ "$part" = own ]; then
+    echo "Written by scripts/write_excerpts.sh from $(basename "$log"): the result lines of the own checks" > "$out/$name.txt"
+    grep -E "^((PASS|FAIL) [a-z_]+:|SCAN|XCHECK|  XCHECK|own checks|handoff_sdc_[a-z_]+: passed everywhere)" "$log" | grep -v "^PASS handoff_sdc_timing" >> "$out/$name.txt" || \
+      fail "$log has no own-check result"
+  elif [ -n "$part" ]; then
+    echo "Written by scripts/write_excerpts.sh from $(basename "$log"): the lines of signoff run on $part" > "$out/$name.txt"
+    awk -v level="$part" '$1 == "signoff" && $3 == level {keep = 1} keep {print} keep && /^SIGNOFF / {keep = 0}' \
+      "$log" >> "$out/$name.txt"
+    grep -q "^SIGNOFF " "$out/$name.txt" || fail "$log has no finished signoff run on $part"
+  else
+    { echo "Written by scripts/write_excerpts.sh from $(basename "$log")"; cat "$log"; } > "$out/$name.txt"
+  fi
+  written+=("$out/$name.txt")
+done
+
 # Give paths relative to the checkout, the build folder as build/ and the kit as $PDK_ROOT
 # Reports of an earlier build may still name them in full.
-checkout=$(cd "$(dirname "$0")/.." && pwd -P)
+checkout=$(pwd -P)
 build_folder=$(cd "$build" && pwd -P)
 rewrite=(-e "s|$build_folder/|build/|g" -e "s|$checkout/||g")
 if [ -n "${PDK_ROOT:-}" ]; then

@@ -4,40 +4,45 @@ The mirror-drive chip loads one 128 x 128 tile of a DUV mask writer's spatial li
 
 ![The routed top with its four partitions](runs/images/mirror_drive_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit ede03e7. Its sign-off run gave SIGNOFF PASS on `lane_quad` (30 checks) and on `mirror_drive` (31 checks, `levels` and `record` included), every own sign-off script passed, and `signoff run --release` gave SIGNOFF PASS on both levels. That run reused the stages of a `make signoff` from an empty `build/` at the commit before it, whose inputs are equal up to the top's final hold stage, and rebuilt the top from that stage on. A `make signoff` from an empty `build/` at ede03e7 itself was not run. Every figure below comes from the run of record (`runs/signoff_clean.rst`, `runs/release_1.0.rst`). Later commits change only documents and run records.
+Release 1.1 is commit 0bef97e. It lowers the power of the top's clock trees from 8.97 to 4.20 mW with every clock figure held, adds stand-alone SDC files and the top's LEF and Liberty to the hand-off, and makes two builds of one commit give the same layout. Its run of record was one `make signoff` from an empty `build/` in a fresh clone of that commit (`THREADS=8`), which gave SIGNOFF PASS on `lane_quad` (30 checks) and on `mirror_drive` (31 checks, `levels`, `record` and the clock power goal included) with every own sign-off script passing, then `signoff run --release` on both levels, SIGNOFF PASS, and `make handoff` on the same build (`runs/release_1.1.rst`). Every figure below comes from that run. Later commits change only documents, run records, the excerpt writer and the make help text.
+
+Release 1.0 is commit ede03e7 (`runs/release_1.0.rst`). It still builds, with the figures recorded there.
 
 ## Targets and results
 
-Slow corner is 1.08 V, 125 C with 5% OCV and maximum RC. Fast is 1.32 V, -40 C with minimum RC. The flat figures read both levels' routed netlists, with each partition instance's SPEF read by its path (`make own-checks`).
+Slow corner is 1.08 V, 125 C with 5% OCV and maximum RC. Fast is 1.32 V, -40 C with minimum RC. The flat figures read both levels' routed netlists, with each partition instance's SPEF read by its path (`make own-checks`). They use the kit's Liberty, as the flow does. The sign-off command reads an older copy of the cells' Liberty and gives the top 0.03 ns more setup slack.
 
-| Target (the specification's) | Limit | Measured | Run |
+| Target (the specification's) | Limit | Measured, release 1.1 (0bef97e) | Run |
 |---|---|---|---|
-| Setup, flat, all modes, slow | 0 ns or more | +0.152 ns (`func`), +3.900 ns (`shift`) | flat timing |
+| Setup, flat, all modes, slow | 0 ns or more | +0.365 ns (`func`), +4.353 ns (`shift`) | flat timing |
 | Hold, flat, all modes, slow and fast | 0 ns or more | +0.032 ns (fast, inside the partition), +0.135 ns (slow) | flat timing |
-| Hold on every `lk_*` and `cd_*` path of the four instances | 0 ns or more | +0.094 ns (fast), +0.443 ns (slow) | port paths |
-| Core insertion to any flop or SRAM clock pin | 5.1 ns or less | 4.160 ns (slow) | clock report |
-| Core skew over all four instances and every SRAM | 0.6 ns or less | 0.333 ns (slow), 0.150 ns (fast); the top's own 0.204 ns | clock report |
-| Link insertion from `ts_clk` | 3.5 ns or less | 1.826 ns (slow) | clock report |
-| Hold buffers over both levels | under 10% of standard-cell area | 2.41% | hold share |
-| Static IR drop, top and partition | 3% shared, 2.0% and 1.0% | 0.134% and 0.017% | sign-off `ir` |
+| Hold on every `lk_*` and `cd_*` path of the four instances | 0 ns or more | +0.079 ns (fast), +0.413 ns (slow) | port paths |
+| Core insertion to any flop or SRAM clock pin | 5.1 ns or less | 4.629 ns (slow) | clock report |
+| Core skew over all four instances and every SRAM | 0.6 ns or less | 0.345 ns (slow), 0.187 ns (fast); the top's own 0.216 ns | clock report |
+| Link insertion from `ts_clk` | 3.5 ns or less | 2.627 ns (slow) | clock report |
+| Hold buffers over both levels | under 10% of standard-cell area | 2.42% | hold share |
+| Static IR drop, top and partition | 3% shared, 2.0% and 1.0% | 0.115% and 0.017% | sign-off `ir` |
 | Buffer read to code | 13 cycles or less | 11 | bench, `workload` |
+| Top clock power, typical, `workload` (the project's goal) | 5.0 mW or less | 4.20 mW, of 13.12 mW for the top | sign-off `power` and `goals` |
 | Whole sign-off, `lane_quad` | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | `make signoff` |
 | Whole sign-off, `mirror_drive` | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | `make signoff` |
 
-Every clock figure holds at all four placements of the partition: each instance's registers arrive at 3.889 to 4.160 ns from `core_clk` at the slow corner, with 0.203 ns of skew inside each (`runs/excerpts/clock_slow.txt`).
+Every clock figure holds at all four placements of the partition: each instance's registers arrive at 4.329 to 4.629 ns from `core_clk` at the slow corner, with 0.203 ns of skew inside each (`runs/excerpts/clock_slow.txt`). The partition's clock tree takes 0.608 mW of its 1.478 mW.
 
 ## What is open
 
-These stand in release 1.0, each with its figure:
+These stand in release 1.1, each with its figure:
 
-- Flat fast hold is +0.032 ns, inside the partition (`u_quad<k>/g_ram[1]` data inputs), which is the partition's own margin. The top's own paths hold +0.100 ns after the final hold stage's second round.
-- Flat setup is +0.152 ns at a weak flop output (`beat_valid_reg` to `lk_data[37]_reg`) whose coupling the final reroute raises. The detailed router does not repeat exactly between builds of the same commit at the same thread count, so figures move between builds: a fresh build of ede03e7 with three threads ended at +0.250 ns of setup at its final stage. A whole `make signoff` from an empty `build/` at ede03e7 itself was not run.
-- The top's own clock leaves spread 0.204 ns against the plan's 0.15 ns share. The overall skew is within the specification.
-- The strict antenna deck leaves four gates of one SRAM data net of the top at a ratio of 215.3, under the 220 that may stand.
+- Flat fast hold is +0.032 ns, inside the partition (`u_quad<k>/g_ram[1]` data inputs), which is the partition's own margin. The top's own paths hold +0.101 ns after the final hold stage. The sign-off command, reading the partition through its timing view, gives the top +0.072 ns.
+- The core insertion is 4.629 ns, 0.47 ns under its limit, 0.47 ns more than in release 1.0, because the lower-power tree uses smaller buffers (`runs/mirror_drive_clock_power.rst`).
+- The top's own clock leaves spread 0.216 ns against the plan's 0.15 ns share. The overall skew is within the specification.
+- The flow and the own checks read the kit's cell Liberty (revision 0.1.4), and the sign-off command reads the copy in the flow scripts' platform (0.1.3). The own flat figures are the more pessimistic (flat setup +0.365 ns, the sign-off command's +0.396 ns). The stand-alone SDC files resolve the port budgets as the sign-off command does, with its copy.
+- The strict antenna deck leaves four gates of the top at ratios of 203.4 and 209.1, under the 220 that may stand.
+- The top's timing views leave out the 5% derate, and their `max_clock_tree_path` of `core_clk` leaves out the partitions' trees (integration notes). The top's LEF obstructs the whole die on every routing layer.
 - Five mutants survive the benches (three at the top, two in the partition's BIST engine). A directed test was tried for each at the top's ports, and none shows them there (`runs/mirror_drive_signoff.rst`, `runs/lane_quad_signoff.rst`). The partition's own bench (`tb/lane_quad_tb.sv`) catches three more, but as an extra bench it does not count at a release, where the partition's figure stays 29 of 30 and 16 of 20.
-- The kit's DRC ran without the density rules, no fill is drawn, and the SRAMs are black boxes to DRC and LVS. The release runs leave out the kit's extra DRC rules, as the sign-off command does above 10,000 cells; the clean run's `drc` ran them and passed.
+- The kit's DRC ran without the density rules, no fill is drawn, and the SRAMs are black boxes to DRC and LVS. The release runs leave out the kit's extra DRC rules, as the sign-off command does above 10,000 cells; the run of record's `drc` ran them and passed.
 
 `signoff/pending` is empty.
 
@@ -51,7 +56,7 @@ You need the tools listed below on the `PATH` and the IHP SG13G2 PDK in `$PDK_RO
     make handoff     # both levels to their hand-off views in build/handoff/
     make signoff     # both levels to GDS, the sign-off command on each, and the own checks
 
-`make signoff` took about 85 minutes from an empty `build/` with 8 threads on 15 cores, and `make handoff` alone 47 minutes with 3 threads. `make handoff` builds the same stages, so after one of them the other only finishes its own part. Each flow stage saves a database under `build/<level>/` and reruns only when the content of its inputs changes. `build/` is a scratch folder, and nothing in it is committed.
+`make signoff` took 80 minutes from an empty `build/` with 8 threads on 15 cores (release 1.1), and `make handoff` after it under 2 minutes. A `make handoff` alone from an empty `build/` took 52 minutes with 3 threads at release 1.0. `make handoff` builds the same stages, so after one of them the other only finishes its own part. Each flow stage saves a database under `build/<level>/` and reruns only when the content of its inputs changes. `build/` is a scratch folder, and nothing in it is committed.
 
 ## Test command
 
@@ -72,7 +77,7 @@ The integration notes (`doc/integration.rst`) give the partition's port budgets 
 
 ## Tools
 
-The project needs, on the PATH: the `signoff` command (the project's sign-off; it is configured in `signoff/` and never wrapped or copied), OpenROAD and OpenSTA (`sta`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` also needs `rumur` (Debian package `rumur`), and `make images` needs ImageMagick's `convert`.
+The project needs, on the PATH: the `signoff` command (the project's sign-off; it is configured in `signoff/` and never wrapped or copied), OpenROAD and OpenSTA (`sta`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`. The stand-alone SDC and its own check read the cells' Liberty that the sign-off command reads, from the flow scripts' platform in `$FLOW_HOME`. `make model` also needs `rumur` (Debian package `rumur`), and `make images` needs ImageMagick's `convert`.
 
 ## Make targets
 
@@ -86,6 +91,7 @@ The project needs, on the PATH: the `signoff` command (the project's sign-off; i
 | `make handoff-lane_quad` | the partition from RTL to GDS, LEF, per-corner Liberty, netlist and SPEF |
 | `make gds-mirror_drive` | the top from RTL to its routed database and GDS, on the partition's views |
 | `make handoff-mirror_drive` | the top to GDS, LEF and per-corner Liberty, on the partition's views |
+| `make clock-power` | the top's clock power by role in the tree at one stage (`CLOCK_POWER_STAGE`, default `6_final`), with the activity of a sign-off power run |
 | `make handoff-sdc` | each level's stand-alone SDC for every mode and corner, with the port budgets resolved on the final layouts |
 | `make handoff` | both levels, then every hand-off view copied and listed in `build/handoff/` |
 | `make own-checks` | the project's own sign-off scripts on the final databases: flat timing, clock report and slew, hold share, utilization, scan shift, reset X-check, the strict antenna deck on both levels' GDS, the port paths of each instance, and the stand-alone SDC of each level timed against the flow's |
