@@ -8,7 +8,7 @@ The mirror-drive chip loads one 128 x 128 tile of a DUV mask writer's spatial li
 
 Release 1.1 is commit 0bef97e. It lowers the power of the top's clock trees from 8.97 to 4.20 mW with every clock figure held, adds stand-alone SDC files and the top's LEF and Liberty to the hand-off, and makes two builds of one commit give the same layout. Its run of record was one `make signoff` from an empty `build/` in a fresh clone of that commit (`THREADS=8`), which gave SIGNOFF PASS on `lane_quad` (30 checks) and on `mirror_drive` (31 checks, `levels`, `record` and the clock power goal included) with every own sign-off script passing, then `signoff run --release` on both levels, SIGNOFF PASS, and `make handoff` on the same build (`runs/release_1.1.rst`). Every figure below comes from that run. Later commits change only documents, run records, the excerpt writer and the make help text.
 
-Release 1.0 is commit ede03e7 (`runs/release_1.0.rst`). It still builds, with the figures recorded there.
+Release 1.0 is commit ede03e7, with the figures recorded in `runs/release_1.0.rst`. A `make handoff` of ede03e7 from an empty `build/` passed when it was released. It was not built again for release 1.1.
 
 ## Targets and results
 
