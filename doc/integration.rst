@@ -193,7 +193,7 @@ The top's grid is a core ring and straps on TopMetal1 and TopMetal2. Its VDD and
      - Run
    * - ``mirror_drive``
      - 2.0%
-     - 0.134%
+     - 0.115%
      - the sign-off ``ir`` check, with eight feed points on each net, two on each edge of the core ring
    * - ``lane_quad``
      - 1.0%
