@@ -32,7 +32,7 @@ Hand-off views
    * - ``mirror_drive/mirror_drive.gds``
      - top layout, with the partitions' layouts read in
    * - ``mirror_drive/mirror_drive.lef``
-     - abstract of the die, 2,650 x 3,650 um, VDD and VSS pins on TopMetal2, signal pins on Metal2 and Metal3, obstructed over the whole die on Metal1 to TopMetal2, the keep-out included
+     - abstract of the die, 2,650 x 3,650 um, with the keep-out cut out of its outline, VDD and VSS pins on TopMetal2, signal pins on Metal2 and Metal3, obstructed on Metal1 to TopMetal2 outside the keep-out and inside it only over the top's TopMetal2 supply shapes
    * - ``mirror_drive/mirror_drive_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views from the routed layout, its parasitics and the partition's views of the same corner, one corner per session, with no driving cell on ``core_clk``, ``ts_clk`` or ``hclk``
    * - ``mirror_drive/mirror_drive.v``
@@ -42,7 +42,7 @@ Hand-off views
    * - ``mirror_drive/mirror_drive_<mode>_<corner>.sdc``
      - stand-alone top constraints, for ``func`` and ``shift`` at ``slow``, ``typ`` and ``fast``
 
-The top's abstract is checked against its final database when it is written (``scripts/check_abstract.tcl``): the die size, every port with its direction, layer and shapes, and obstructions over the core and the keep-out on every layer up to TopMetal1. The chip's router therefore takes no signal through the keep-out, and the monitor and its quiet supply are drawn there over the obstruction. The timing views leave out the constraints' 5% derate, so you apply your own. In the top's views the ``max_clock_tree_path`` of ``core_clk`` leaves out the partitions' own clock tree and reads below the minimum (2.939 against 3.975 ns at the slow corner). Balance your clock against the top's core insertion instead, which is 3.996 to 4.312 ns at the slow corner, midway between the early and late arrivals and without a driving cell (``build/mirror_drive/reports/6_views.clock_core_slow_mid.txt``, written with the views from the layouts of the sign-off run of record).
+The top's abstract is checked against its final database when it is written (``scripts/check_abstract.tcl``): the die size, every port with its direction, layer and shapes, the outline, and the obstructions in and around the keep-out as Keep-out describes them. The check fails on an abstract that obstructs the keep-out, such as the one in release 1.1's hand-off. The timing views leave out the constraints' 5% derate, so you apply your own. In the top's views the ``max_clock_tree_path`` of ``core_clk`` leaves out the partitions' own clock tree and reads below the minimum (2.939 against 3.975 ns at the slow corner). Balance your clock against the top's core insertion instead, which is 3.996 to 4.312 ns at the slow corner, midway between the early and late arrivals and without a driving cell (``build/mirror_drive/reports/6_views.clock_core_slow_mid.txt``, written with the views from the layouts of the sign-off run of record).
 
 The SDC files need nothing but an STA tool. ``make handoff-sdc`` writes them from the flow's constraints on the final layouts, with each port budget resolved to the ``-reference_pin`` of the register nearest its clock's mean arrival, as sign-off resolves it. That register differs between corners, so read each file with its own corner's Liberty and SPEF, and read the cells' Liberty from ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, which sign-off reads. ``make own-handoff-sdc-lane_quad own-handoff-sdc-mirror_drive`` times every file in plain ``sta`` on the netlist and fails unless each endpoint's setup and hold slack is within 0.001 ns of the slack that the flow's constraints give on the database. For flat timing, read both netlists with the top linked, the top's SPEF, and the partition's SPEF once for each instance. ``scripts/flat_timing.tcl`` and ``scripts/port_paths.tcl`` do this, one corner and mode per session.
 
@@ -204,6 +204,32 @@ Keep-out
 --------
 
 The 250 x 250 um northeast corner of the top, from (2400, 3400) to (2650, 3650) um, is kept for the process monitor and its quiet supply. It holds no cell, row, pin, wire or via below TopMetal2, under a hard placement blockage and routing obstructions on every lower layer, and the floorplan check in CI holds the placed top to this. Only the top's VDD and VSS grid crosses it, on TopMetal2. You place the monitor there and bring its quiet supply on TopMetal1 or below, apart from the top's VDD and VSS. The last row's DAC pins stop short of the keep-out, and ``u_quad3`` clears it without moving aside.
+
+The abstract has the keep-out as a notch. Its ``SIZE`` is the full die, and its outline on the ``OVERLAP`` layer is the die less the keep-out, an L of two rectangles, (0, 0) to (2650, 3400) and (0, 3400) to (2400, 3650) um. Metal1 to TopMetal2 are obstructed over the whole L. Inside the notch nothing is obstructed on Metal1 to TopMetal1, so your placer can put the monitor there and your router can draw its quiet supply there on those layers. On TopMetal2 the notch is obstructed only over the top's own supply shapes that cross it, which the views take from the final database. TopMetal2 between those shapes is open in the abstract, but the keep-out takes no signal routing on any layer, so keep your signals out of the notch. The rest of the die is obstructed on every layer, so the quiet supply must enter the notch across the die's north or east edge.
+
+.. list-table:: TopMetal2 supply shapes in the keep-out (um)
+   :header-rows: 1
+
+   * - Net
+     - Shape
+     - From y
+     - x
+   * - VDD
+     - straps, 4 wide
+     - 3425.68, 3485.68, 3545.68 and 3605.68
+     - 2400 to 2646.42
+   * - VSS
+     - straps, 4 wide
+     - 3455.68, 3515.68 and 3575.68
+     - 2400 to 2646.42
+   * - VSS
+     - core ring, 5 wide
+     - 3637.08
+     - 2400 to 2639.42
+   * - VDD
+     - core ring, 5 wide
+     - 3644.08
+     - 2400 to 2646.42
 
 Antennas across the edge
 ------------------------

@@ -1,14 +1,16 @@
 # Top abstract check
 #
-# [BUILD=build] [DATABASE=x.odb] [LEF=x.lef] openroad -no_init -exit scripts/check_abstract.tcl
+# [BUILD=build] [TOP_DIR=$BUILD/mirror_drive] [DATABASE=x.odb] [LEF=x.lef] openroad -no_init -exit scripts/check_abstract.tcl
 
 set script_name check_abstract
 set root [file dirname [file dirname [file normalize [info script]]]]
 source [file join $root flow mirror_drive setup.tcl]
 source [file join $root flow mirror_drive floorplan_rules.tcl]
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : [file join $root build]}]
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : [file join $build $design 6_final.odb]}]
-set lef_path [expr {[info exists ::env(LEF)] ? $::env(LEF) : [file join $build $design $design.lef]}]
+# A later revision of the top, built in its own folder, keeps the design's file names.
+set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : [file join $build $design]}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : [file join $top_dir 6_final.odb]}]
+set lef_path [expr {[info exists ::env(LEF)] ? $::env(LEF) : [file join $top_dir $design.lef]}]
 set problems {}
 
 proc progress {text} {
@@ -223,9 +225,9 @@ foreach name [dict keys $pins] {
   problem "pin $name is no port of $design"
 }
 
-# Area of a rectangle left uncovered by a list of rectangles
-proc uncovered {rect cuts} {
-  set left [list $rect]
+# Pieces of a list of disjoint rectangles left uncovered by a list of rectangles
+proc uncovered {rects cuts} {
+  set left $rects
   foreach cut $cuts {
     lassign $cut cx1 cy1 cx2 cy2
     set pieces {}
@@ -252,47 +254,128 @@ proc uncovered {rect cuts} {
     }
     set left $pieces
   }
+  return $left
+}
+
+# Area of disjoint rectangles in um2
+proc area {rects} {
   set area 0.0
-  foreach piece $left {
-    lassign $piece x1 y1 x2 y2
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
     set area [expr {$area + double($x2 - $x1) * ($y2 - $y1) / $::dbu / $::dbu}]
   }
   return $area
 }
 
-# Obstructions over the core and the keep-out on every signal routing layer
-# Signals route up to the top's highest routing layer, and nothing but the
-# supply grid may cross the keep-out below its first open layer.
-set core [$block getCoreArea]
-set core_rect [list [expr {[$core xMin] - $die_x}] [expr {[$core yMin] - $die_y}] \
-  [expr {[$core xMax] - $die_x}] [expr {[$core yMax] - $die_y}]]
-set keepout_rect [lmap value $rule_keepout {dbu $value}]
-set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
-set keepout_open [[$tech findLayer $rule_keepout_first_open_layer] getRoutingLevel]
-set checked {}
-foreach tech_layer [$tech getLayers] {
-  if {[$tech_layer getType] ne "ROUTING"} {
+# Area of the disjoint rectangles that a list of rectangles covers
+proc covered {rects cuts} {
+  return [expr {[area $rects] - [area [uncovered $rects $cuts]]}]
+}
+
+# Shapes of one layer, none where the layer has none
+proc layer_shapes {dictionary name} {
+  return [expr {[dict exists $dictionary $name] ? [dict get $dictionary $name] : {}}]
+}
+
+# Keep-out, the die around it and the supply shapes that cross it
+# The chip places the process monitor in the keep-out and brings its quiet
+# supply there below the first open layer, so the abstract cuts the keep-out out
+# of its outline and leaves it unobstructed apart from the top's own supply
+# shapes on the open layers.
+lassign [lmap value $rule_keepout {dbu $value}] x1 y1 x2 y2
+set keepout_rect [list [expr {$x1 - $die_x}] [expr {$y1 - $die_y}] [expr {$x2 - $die_x}] [expr {$y2 - $die_y}]]
+set die_rect [list 0 0 [$die dx] [$die dy]]
+set outside [uncovered [list $die_rect] [list $keepout_rect]]
+set open_number [[$tech findLayer $rule_keepout_first_open_layer] getNumber]
+set supply_shapes [dict create]
+set supply_level 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
     continue
   }
-  set level [$tech_layer getRoutingLevel]
-  set name [$tech_layer getName]
-  set cuts [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
-  if {$level <= $highest} {
-    lappend checked $name
-    set open [uncovered $core_rect $cuts]
-    if {$open > 0} {
-      problem [format "%s leaves %.1f um2 of the core unobstructed" $name $open]
-    }
-  }
-  if {$level < $keepout_open} {
-    set open [uncovered $keepout_rect $cuts]
-    if {$open > 0} {
-      problem [format "%s leaves %.1f um2 of the keep-out unobstructed" $name $open]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set tech_layer [$wire getTechLayer]
+      set supply_level [expr {max($supply_level, [$tech_layer getRoutingLevel])}]
+      dict lappend supply_shapes [$tech_layer getName] [list [expr {[$wire xMin] - $die_x}] \
+        [expr {[$wire yMin] - $die_y}] [expr {[$wire xMax] - $die_x}] [expr {[$wire yMax] - $die_y}]]
     }
   }
 }
 
-# Every routing obstruction of the design, the keep-out's included
+# Outline on OVERLAP, the die less the keep-out
+progress "checking the outline and the keep-out [rect_text $keepout_rect]"
+set outline [layer_shapes $obstructions OVERLAP]
+if {![llength $outline]} {
+  problem "no outline on OVERLAP, so the keep-out is not cut out of the die"
+} else {
+  set open [area [uncovered $outside $outline]]
+  if {$open > 0} {
+    problem [format "the OVERLAP outline leaves %.1f um2 of the die outside the keep-out open" $open]
+  }
+  set inside [covered [list $keepout_rect] $outline]
+  if {$inside > 0} {
+    problem [format "the OVERLAP outline covers %.1f um2 of the keep-out" $inside]
+  }
+  set beyond [area [uncovered $outline [list $die_rect]]]
+  if {$beyond > 0} {
+    problem [format "the OVERLAP outline reaches %.1f um2 beyond the die" $beyond]
+  }
+}
+
+# Obstructions over the die outside the keep-out on every routing layer in use
+# Signals route up to the top's highest routing layer, and the supply grid may
+# reach higher.
+set highest [expr {max([[$tech findLayer $max_routing_layer] getRoutingLevel], $supply_level)}]
+set checked {}
+foreach tech_layer [$tech getLayers] {
+  if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] <= $highest} {
+    set name [$tech_layer getName]
+    lappend checked $name
+    set open [area [uncovered $outside [layer_shapes $obstructions $name]]]
+    if {$open > 0} {
+      problem [format "%s leaves %.1f um2 outside the keep-out unobstructed" $name $open]
+    }
+  }
+}
+
+# Nothing obstructed in the keep-out below the first open layer, and on the
+# open layers exactly the supply shapes
+set kept 0
+foreach name [dict keys $obstructions] {
+  if {$name eq "OVERLAP"} {
+    continue
+  }
+  set tech_layer [$tech findLayer $name]
+  if {$tech_layer eq "NULL"} {
+    problem "obstruction on $name, which the technology does not have"
+    continue
+  }
+  set cuts [dict get $obstructions $name]
+  if {[$tech_layer getNumber] < $open_number} {
+    set inside [covered [list $keepout_rect] $cuts]
+    if {$inside > 0} {
+      problem [format "%s obstructs %.1f um2 of the keep-out, below %s" $name $inside $rule_keepout_first_open_layer]
+    }
+    continue
+  }
+  set grid [uncovered [list $keepout_rect] [uncovered [list $keepout_rect] [layer_shapes $supply_shapes $name]]]
+  set off_grid [covered [uncovered [list $keepout_rect] $grid] $cuts]
+  if {$off_grid > 0} {
+    problem [format "%s obstructs %.1f um2 of the keep-out off the supply grid" $name $off_grid]
+  }
+  set open [area [uncovered $grid $cuts]]
+  if {$open > 0} {
+    problem [format "%s leaves %.1f um2 of the supply grid in the keep-out unobstructed" $name $open]
+  }
+  incr kept [llength $grid]
+}
+
+# Every routing obstruction of the design outside the keep-out
+# The keep-out's own obstructions are the ones that the abstract leaves open.
 set blockages 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -303,17 +386,16 @@ foreach obstruction [$block getObstructions] {
   incr blockages
   set rect [list [expr {[$box xMin] - $die_x}] [expr {[$box yMin] - $die_y}] [expr {[$box xMax] - $die_x}] \
     [expr {[$box yMax] - $die_y}]]
-  set cuts [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
-  set open [uncovered $rect $cuts]
+  set open [area [uncovered [uncovered [list $rect] [list $keepout_rect]] [layer_shapes $obstructions $name]]]
   if {$open > 0} {
     problem [format "%s routing obstruction of the design at %s leaves %.1f um2 unobstructed" $name [rect_text $rect] $open]
   }
 }
 
 set pin_layers [join [lmap {name count} $layers_used {format "%s %d" $name $count}] ", "]
-set figures [format "%s %.2f x %.2f um as the die, %d signal and %d supply pins (shapes on %s), obstructions over the core and the keep-out on %s, %d routing obstructions of the design covered" \
+set figures [format "%s %.2f x %.2f um as the die, %d signal and %d supply pins (shapes on %s), outline and obstructions on %s over the die less the keep-out %s, which holds %d supply shapes on %s alone, %d routing obstructions of the design covered outside it" \
   $macro [expr {[lindex $size 0] / double($dbu)}] [expr {[lindex $size 1] / double($dbu)}] $signal_count $supply_count \
-  $pin_layers [join $checked ", "] $blockages]
+  $pin_layers [join $checked ", "] [rect_text $keepout_rect] $kept $rule_keepout_first_open_layer $blockages]
 if {[llength $problems]} {
   puts "FAIL $script_name: [llength $problems] problem(s): [join [lrange $problems 0 4] {; }]"
   exit 1

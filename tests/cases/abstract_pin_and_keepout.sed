@@ -1,6 +1,3 @@
-# Drop one DAC pin and cut the Metal4 obstruction back to the keep-out's south edge
+# Drop one DAC pin and cut every Metal4 obstruction back to the keep-out's south edge
 /^  PIN dac15_load$/,/^  END dac15_load$/d
-/^    LAYER Metal4 ;$/{
-n
-s/ [0-9.]* ;$/ 3400 ;/
-}
+/^    LAYER Metal4 ;$/,/^    LAYER /s/^\(     RECT  .*\) [0-9.]* ;$/\1 3400 ;/
