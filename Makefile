@@ -10,6 +10,7 @@ export TMPDIR ?= /tmp
 include flow/flow.mk
 include flow/mirror_drive.mk
 include signoff/checks.mk
+include flow/eco.mk
 include flow/handoff.mk
 -include model/model.mk
 
@@ -30,14 +31,15 @@ help:
 	@echo "make images           small layout pictures for runs/images"
 
 # Checks that CI runs on every landing
-ci: bench coverage mutants model-test place-lane_quad check-floorplan-lane_quad test-check-floorplan-lane_quad check-floorplan-mirror_drive test-check-floorplan-mirror_drive early-all own-xcheck test-own-checks-ci
+ci: bench test-eco-sources coverage mutants model-test place-lane_quad check-floorplan-lane_quad test-check-floorplan-lane_quad check-floorplan-mirror_drive test-check-floorplan-mirror_drive early-all own-xcheck test-own-checks-ci
 	@echo "ci: all checks passed"
 
 lock:
 	signoff lock
 
-bench:
+bench: eco-sources
 	signoff run -j $(THREADS) signoff/mirror_drive.toml --only lock,design,bench --out $(BUILD)/signoff/bench_mirror_drive
+	signoff run -j $(THREADS) signoff/mirror_drive_eco.toml --only lock,design,bench --out $(BUILD)/signoff/bench_mirror_drive_eco
 	signoff run -j $(THREADS) signoff/lane_quad.toml --only lock,design,bench --out $(BUILD)/signoff/bench_lane_quad
 
 mutants:
@@ -50,20 +52,32 @@ coverage:
 model-test:
 	python3 model/mirror_model.py --self-test
 
-early-all: early-lane_quad early-mirror_drive
+early-all: early-lane_quad early-mirror_drive early-mirror_drive_eco
 
 # Every level to GDS, then the sign-off command on each level and the own checks
 # The partition is built in a make of its own first, because the top's rules
-# choose between its views and an abstract when the makefiles are read. All
-# three sign-off steps run even when one fails, and the target fails if any did.
+# choose between its views and an abstract when the makefiles are read. The three
+# levels are then judged side by side, each with its share of the threads and a
+# log of its own, and every step runs even when another fails.
+SIGNOFF_LEVELS = lane_quad mirror_drive mirror_drive_eco
+SIGNOFF_THREADS_lane_quad = 3
+SIGNOFF_THREADS_mirror_drive = 5
+SIGNOFF_THREADS_mirror_drive_eco = 5
+
 signoff:
 	$(MAKE) handoff-lane_quad
 	$(MAKE) gds-mirror_drive
-	@status=0; \
-	  signoff run -j $(THREADS) signoff/lane_quad.toml --out $(BUILD)/signoff/lane_quad || status=1; \
-	  signoff run -j $(THREADS) signoff/mirror_drive.toml --out $(BUILD)/signoff/mirror_drive || status=1; \
-	  $(MAKE) own-checks || status=1; \
-	  exit $$status
+	$(MAKE) eco-sources gds-mirror_drive_eco
+	@mkdir -p $(BUILD)/signoff
+	@$(foreach level,$(SIGNOFF_LEVELS),echo "signoff: $(level), log $(BUILD)/signoff/$(level).log"; \
+	  { status=0; \
+	    signoff run -j $(SIGNOFF_THREADS_$(level)) signoff/$(level).toml --out $(BUILD)/signoff/$(level) || status=1; \
+	    $(MAKE) --no-print-directory own-checks-$(level) || status=1; \
+	    echo "signoff: $(level) exit status $$status"; } > $(BUILD)/signoff/$(level).log 2>&1 & ) wait
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  grep -E "^(SIGNOFF|own checks of)" $(BUILD)/signoff/$$level.log; \
+	  grep -q "^signoff: $$level exit status 0$$" $(BUILD)/signoff/$$level.log || status=1; \
+	done; exit $$status
 
 # Small layout pictures for runs/images from the final layouts' pictures
 images:

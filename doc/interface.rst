@@ -37,7 +37,7 @@ Each domain has an active-low reset port that is asserted asynchronously and rel
      - Its own domain
      - Other domains
    * - ``core_rst_n``
-     - Everything in the core domain and the four partitions is reset. A running field, calibration load or BIST stops. All four calibration-valid flags clear, so no field starts until all four partitions are loaded again.
+     - Everything in the core domain and the four partitions is reset. A running field, calibration load or BIST stops, and every ``dac<L>_code`` and ``dac<L>_load`` reads 0 until the first code of the next field. All four calibration-valid flags clear, so no field starts until all four partitions are loaded again.
      - Link: both halves become free, the frame being received is dropped and later words are discarded until the next frame strobe. Credits restart as described under Credits. Fabric: register accesses get an ERROR response from the assertion until the core domain has left reset.
    * - ``ts_rst_n``
      - The receiver is reset, its outstanding-credit count included. The rasterizer must clear its own credit count on the same reset.
@@ -245,6 +245,15 @@ Mirror column c of the tile lies at stripe column X = ``COL_ORIGIN`` + c, which 
 
 The weight registers are copied when a field starts, so a write during a field applies to the next one. With the reset values every weight is 255.
 
+Channel park
+~~~~~~~~~~~~
+
+The release 1.2 design has a ``CHANNEL_PARK`` register, which holds one DAC channel's mirrors flat while that channel or its load path is diagnosed, without a reload of the calibration. Bit L is for DAC channel L. While a field runs with bit L set, every code on ``dac<L>_code`` is 2048, the code that a park flag pair of 11 gives. The strobes on ``dac<L>_load``, the timing of the codes and the other channels' codes are unchanged. After a parked field ``dac<L>_code`` keeps 2048 until the next code or a core reset. The release 1.1 design has no such register. Its offset reads 0 there and ignores writes. Software tells the two designs apart by ``ID``.
+
+``CHANNEL_PARK`` is copied when a field starts, as the weight registers are, so a write during a field applies from the next field on. The copy is taken at edge F + 4 for a field started by a flash, from the value that the register held after edge F + 3. A register write takes effect in the core domain at one ``core_clk`` edge while its AHB transfer waits, and a refused flash is counted in ``FLASH_ERRORS`` at edge F + 3. With the slave idle, that edge is the third ``core_clk`` edge after the ``hclk`` edge that follows the one that takes the address phase, or one edge later where that ``hclk`` edge falls in the setup window of the core domain's synchronizer. So a ``CHANNEL_PARK`` write that takes effect at edge F + 3 or earlier applies to the field that the flash starts, and one that takes effect at edge F + 4 or later applies from the next field. For a field started by ``CTRL.FIELD_START``, the copy is taken two ``core_clk`` edges after the edge at which the ``CTRL`` write takes effect. A ``CHANNEL_PARK`` write whose response has ended before the address phase of the ``CTRL`` write applies to that field, and one whose address phase comes after the ``CTRL`` write's response applies from the next field. Writes during a calibration load or BIST only change the register.
+
+A core reset clears both ``CHANNEL_PARK`` and its copy. Every ``dac<L>_code`` then reads 0, as it does in release 1.1, from the fall of ``core_rst_n`` until the first code of the next field, a parked channel included, so a channel that must stay flat through a core reset cannot rely on the park. A field that the core reset ends sends no more codes, and the next field uses the register as written after the reset.
+
 Field control
 ~~~~~~~~~~~~~
 
@@ -323,7 +332,7 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x4D440001
+     - 0x4D440001 (release 1.1), 0x4D440002 (release 1.2)
      - constant
    * - 0x004
      - CTRL
@@ -390,6 +399,11 @@ Registers
      - RO
      - 0
      - [15:0] fields sent, wrapping
+   * - 0x038
+     - CHANNEL_PARK
+     - RW
+     - 0
+     - [15:0] bit L parks DAC channel L (release 1.2; see Channel park)
 
 Refused field starts set one ``ERROR`` bit each, checked in this order: FIELD_BUSY (a field is active), NOT_READY (a load or BIST is active, or a calibration-valid flag is clear), NO_FIELD (the half that the read pointer names is not full). ``IRQ_STATUS.ERROR`` is set by every error event, whether or not its ``ERROR`` bit was already set. ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
 
@@ -423,6 +437,8 @@ Test
      - chain outputs
 
 Bits 4 k to 4 k + 3 are the four chains of partition k, bits 16 to 19 the top's core chains, bit 20 the link chain and bit 21 the fabric chain. Chains are stitched in layout, so the RTL ties ``scan_out`` low. In functional use ``scan_en`` and ``test_mode`` are held low.
+
+The testbench run ``channel_park`` checks the register of the release 1.2 design: its reset value and read-back, a parked field against the others, a write during a field, a write at the field-start edge for a flash and for ``CTRL.FIELD_START``, writes during a load and BIST, a core reset during a parked field, and ``ID``. It runs the register test of the run ``registers`` first.
 
 Partition ports
 ---------------

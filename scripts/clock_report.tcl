@@ -6,7 +6,7 @@ set script_name clock_report
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 set corner [setting CORNER slow]
 set mode func
-set out_dir [setting OUT_DIR [file join $build own_checks clock_report]]
+set out_dir [setting OUT_DIR [file join $own_checks clock_report]]
 file mkdir $out_dir
 set prefix [file join $out_dir $corner]
 progress "corner $corner, reports in $prefix.*"

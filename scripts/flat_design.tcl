@@ -6,7 +6,7 @@ source [file join $root flow lib sdc.tcl]
 source [file join $root flow mirror_drive setup.tcl]
 
 # Take an input from the environment where it is set
-# BUILD, TOP_NETLIST, PARTITION_NETLIST, TOP_SPEF, PARTITION_SPEF and SDC replace the final files.
+# BUILD, TOP_DIR, TOP_NETLIST, PARTITION_NETLIST, TOP_SPEF, PARTITION_SPEF and SDC replace the final files.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -16,6 +16,16 @@ proc setting {name default} {
 
 set build [setting BUILD [file join $root build]]
 set threads [setting THREADS 3]
+
+# Find the top's build folder and the folder for its reports
+# A top built in a folder of another name than its design (the ECO top) gets
+# its reports in a subfolder of that name, apart from the release top's.
+set top_dir [setting TOP_DIR [file join $build $design]]
+set own_checks [file join $build own_checks]
+if {[file tail $top_dir] ne $design} {
+  set own_checks [file join $own_checks [file tail $top_dir]]
+}
+
 set failures {}
 
 # Record a miss, which makes the script exit non-zero at its end
@@ -61,10 +71,10 @@ proc ns {seconds} {
 
 # Read both netlists, link the top flat and annotate each level's parasitics
 proc read_flat_design {corner} {
-  global build root design partition partition_count partition_pattern macros partition_macros
-  set top_netlist [setting TOP_NETLIST [file join $build $design 6_final.v]]
+  global build root design top_dir partition partition_count partition_pattern macros partition_macros
+  set top_netlist [setting TOP_NETLIST [file join $top_dir 6_final.v]]
   set partition_netlist [setting PARTITION_NETLIST [file join $build $partition 6_final.v]]
-  set top_spef [setting TOP_SPEF [file join $build $design 6_final_$corner.spef]]
+  set top_spef [setting TOP_SPEF [file join $top_dir 6_final_$corner.spef]]
   set partition_spef [setting PARTITION_SPEF [file join $build $partition 6_final_$corner.spef]]
   foreach path [list $top_netlist $partition_netlist $top_spef $partition_spef] {
     if {![file readable $path]} {

@@ -6,7 +6,7 @@ set script_name flat_timing
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 set mode [setting MODE func]
 set corner [setting CORNER slow]
-set out_dir [setting OUT_DIR [file join $build own_checks flat_timing]]
+set out_dir [setting OUT_DIR [file join $own_checks flat_timing]]
 file mkdir $out_dir
 set prefix [file join $out_dir ${mode}_$corner]
 progress "mode $mode, corner $corner, reports in $prefix.*"

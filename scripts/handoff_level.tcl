@@ -34,16 +34,23 @@ set build [file normalize [setting BUILD [file join $root build]]]
 set level [setting LEVEL lane_quad]
 set mode [setting MODE func]
 set corner [setting CORNER slow]
-if {$level ni {lane_quad mirror_drive}} {
+
+# Find the level's design and build folder
+# The ECO top is the design mirror_drive, built in a folder of its own.
+set level_designs {lane_quad lane_quad mirror_drive mirror_drive mirror_drive_eco mirror_drive}
+if {![dict exists $level_designs $level]} {
   stop "no level $level"
 }
+set level_design [dict get $level_designs $level]
+set level_dir [file join $build $level]
+
 if {$mode ni {func shift}} {
   stop "no mode $mode"
 }
 if {![dict exists $kit_corners $corner]} {
   stop "no corner $corner in the kit's list ([dict keys $kit_corners])"
 }
-source [file join $root flow $level setup.tcl]
+source [file join $root flow $level_design setup.tcl]
 sta::set_thread_count [setting THREADS 4]
 
 # Read the cells, the level's SRAMs and, at the top, the partition's timing view, at this corner alone
@@ -66,13 +73,13 @@ proc read_level_liberty {} {
 }
 
 proc level_database {} {
-  return [require_file [file join $::build $::level 6_final.odb]]
+  return [require_file [file join $::level_dir 6_final.odb]]
 }
 
 proc level_netlist {} {
-  return [require_file [file join $::build $::level 6_final.v]]
+  return [require_file [file join $::level_dir 6_final.v]]
 }
 
 proc level_parasitics {} {
-  return [require_file [file normalize [setting SPEF [file join $::build $::level 6_final_$::corner.spef]]]]
+  return [require_file [file normalize [setting SPEF [file join $::level_dir 6_final_$::corner.spef]]]]
 }

@@ -15,6 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PARTITION = "lane_quad"
 TOP = "mirror_drive"
+TOP_FOLDERS = ("mirror_drive", "mirror_drive_eco")
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 BUDGETS = f"{PARTITION}/{PARTITION}_port_budgets.csv"
@@ -32,7 +33,6 @@ def fail(text):
 # List every view as its name in the hand-off and its source
 def expected_views(build):
     partition = build / PARTITION
-    top = build / TOP
     views = [
         (f"{PARTITION}/{PARTITION}.gds", partition / "6_final.gds"),
         (f"{PARTITION}/{PARTITION}.lef", partition / f"{PARTITION}.lef"),
@@ -42,15 +42,18 @@ def expected_views(build):
     views += [(f"{PARTITION}/{PARTITION}_{corner}.spef", partition / f"6_final_{corner}.spef") for corner in CORNERS]
     views += [(f"{PARTITION}/{PARTITION}_{mode}_{corner}.sdc", partition / f"{PARTITION}_{mode}_{corner}.sdc")
               for mode in MODES for corner in CORNERS]
-    views += [
-        (f"{TOP}/{TOP}.gds", top / "6_final.gds"),
-        (f"{TOP}/{TOP}.lef", top / f"{TOP}.lef"),
-        (f"{TOP}/{TOP}.v", top / "6_final.v"),
-    ]
-    views += [(f"{TOP}/{TOP}_{corner}.lib", top / f"{TOP}_{corner}.lib") for corner in CORNERS]
-    views += [(f"{TOP}/{TOP}_{corner}.spef", top / f"6_final_{corner}.spef") for corner in CORNERS]
-    views += [(f"{TOP}/{TOP}_{mode}_{corner}.sdc", top / f"{TOP}_{mode}_{corner}.sdc")
-              for mode in MODES for corner in CORNERS]
+    # Both tops keep the design's file names, each in a folder of its own
+    for folder in TOP_FOLDERS:
+        top = build / folder
+        views += [
+            (f"{folder}/{TOP}.gds", top / "6_final.gds"),
+            (f"{folder}/{TOP}.lef", top / f"{TOP}.lef"),
+            (f"{folder}/{TOP}.v", top / "6_final.v"),
+        ]
+        views += [(f"{folder}/{TOP}_{corner}.lib", top / f"{TOP}_{corner}.lib") for corner in CORNERS]
+        views += [(f"{folder}/{TOP}_{corner}.spef", top / f"6_final_{corner}.spef") for corner in CORNERS]
+        views += [(f"{folder}/{TOP}_{mode}_{corner}.sdc", top / f"{TOP}_{mode}_{corner}.sdc")
+                  for mode in MODES for corner in CORNERS]
     return views
 
 
@@ -183,7 +186,7 @@ def main():
     state = f"dirty: {', '.join(changed)}" if changed else "clean"
     date = datetime.now(timezone.utc).isoformat(timespec="seconds")
     with open(staging / "MANIFEST.txt", "w") as handle:
-        handle.write(f"Hand-off of {TOP} and {PARTITION}\n\n")
+        handle.write(f"Hand-off of {TOP} (release 1.1 in {TOP_FOLDERS[0]}/, release 1.2 in {TOP_FOLDERS[1]}/) and {PARTITION}\n\n")
         handle.write(f"date      {date}\n")
         handle.write(f"commit    {commit} ({state})\n")
         handle.write(f"kit       {shown(Path(kit, 'ihp-sg13g2'))}\n")

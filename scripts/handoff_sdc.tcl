@@ -4,8 +4,8 @@
 
 set script_name handoff_sdc
 source [file join [file dirname [file normalize [info script]]] handoff_level.tcl]
-set flow_sdc [file join flow $level $mode.sdc]
-set target [file normalize [setting TARGET [file join $build $level ${level}_${mode}_$corner.sdc]]]
+set flow_sdc [file join flow $level_design $mode.sdc]
+set target [file normalize [setting TARGET [file join $level_dir ${level_design}_${mode}_$corner.sdc]]]
 progress "$level $mode at the $corner corner, from $flow_sdc to $target"
 
 # Load the final layout with its parasitics

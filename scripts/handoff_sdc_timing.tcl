@@ -28,7 +28,7 @@ set tolerance 0.001
 read_level_liberty
 if {$on_database} {
   # Read the flow's constraints as sign-off reads them, on the built tree from the root
-  set sdc [setting SDC [file join flow $level $mode.sdc]]
+  set sdc [setting SDC [file join flow $level_design $mode.sdc]]
   progress "$level $mode at the $corner corner: $sdc on the final database"
   read_db [level_database]
   read_spef [level_parasitics]
@@ -48,7 +48,7 @@ if {$on_database} {
   read_spef [level_parasitics]
 } else {
   # Read the stand-alone constraints in a plain session on the netlist
-  set sdc [require_file [file normalize [setting SDC [file join $build $level ${level}_${mode}_$corner.sdc]]]]
+  set sdc [require_file [file normalize [setting SDC [file join $level_dir ${level_design}_${mode}_$corner.sdc]]]]
   progress "$level $mode at the $corner corner: $sdc on the final netlist"
   set handle [open $sdc]
   set text [read $handle]
@@ -57,7 +57,7 @@ if {$on_database} {
     stop "$sdc is not stand-alone: it holds '$found'"
   }
   read_verilog [level_netlist]
-  link_design $level
+  link_design $level_design
   read_spef [level_parasitics]
   if {[catch {read_constraints $sdc} message]} {
     stop $message

@@ -7,7 +7,8 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 source [file join $root scripts cell_area.tcl]
 source [file join $root flow mirror_drive setup.tcl]
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : [file join $root build]}]
-set top_database [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : [file join $build $design 6_final.odb]}]
+set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : [file join $build $design]}]
+set top_database [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : [file join $top_dir 6_final.odb]}]
 set partition_database [expr {[info exists ::env(PARTITION_DB)] ? $::env(PARTITION_DB) : \
   [file join $build $partition 6_final.odb]}]
 set limit_pct 10.0

@@ -5,7 +5,7 @@ source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 package require json
 set mode [setting MODE func]
 set corner [setting CORNER slow]
-set out_dir [setting OUT_DIR [file join $build own_checks port_paths]]
+set out_dir [setting OUT_DIR [file join $own_checks port_paths]]
 file mkdir $out_dir
 set prefix [file join $out_dir ${mode}_$corner]
 progress "mode $mode, corner $corner, reports in $prefix.*"

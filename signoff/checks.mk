@@ -13,11 +13,22 @@ OWN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OWN_CELL_LIBERTY = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 OWN_SRAM_LIBERTY = $(addprefix --macro-liberty $(OWN_KIT)/sg13g2_sram/lib/,\
   RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib)
-OWN_RTL = $(shell $(OWN_PYTHON) -c "import json; print(' '.join(json.load(open('designs/mirror_drive.json'))['files']))")
+OWN_RTL = $(call own_design_files,designs/mirror_drive.json)
 OWN_FLAT_MODES ?= func shift
 OWN_FLAT_CORNERS ?= slow fast
 OWN_CLOCK_CORNERS ?= slow typ fast
 OWN_BANNER = '^OpenROAD |^Features included|^This program is licensed|^Components of this program|^\[INFO ORD-0030\]'
+
+# List a design's source files, those listed under build/ taken from $(BUILD)
+own_design_files = $(patsubst build/%,$(BUILD)/%,$(shell $(OWN_PYTHON) -c \
+  "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
+
+# Top under check, by default the release top
+# The ECO top's targets set these to its own build folder, design file and
+# patched sources further down, and keep its logs and reports in a subfolder.
+OWN_TOP_DIR = $(BUILD)/mirror_drive
+OWN_TOP_DESIGN = designs/mirror_drive.json
+OWN_TOP_RTL = $(OWN_RTL)
 
 # Run a check with its log, keeping its exit status
 # $(1) is the log's name and $(2) the command.
@@ -41,23 +52,25 @@ define own_sweep
 endef
 
 # Flat timing of both levels, one mode and corner a session
-own-flat-timing:
+own-flat-timing own-flat-timing-mirror_drive_eco:
 	$(call own_sweep,flat_timing,$(OWN_FLAT_MODES),$(OWN_FLAT_CORNERS),\
-	  env BUILD=$(BUILD) THREADS=$(OWN_THREADS) MODE=$$FIRST CORNER=$$SECOND $(OWN_STA) scripts/flat_timing.tcl)
+	  env BUILD=$(BUILD) TOP_DIR=$(OWN_TOP_DIR) THREADS=$(OWN_THREADS) MODE=$$FIRST CORNER=$$SECOND \
+	  $(OWN_STA) scripts/flat_timing.tcl)
 
 # Clock insertion and skew per instance, functional mode
-own-clock-report:
+own-clock-report own-clock-report-mirror_drive_eco:
 	$(call own_sweep,clock_report,func,$(OWN_CLOCK_CORNERS),\
-	  env BUILD=$(BUILD) THREADS=$(OWN_THREADS) CORNER=$$SECOND $(OWN_STA) scripts/clock_report.tcl)
+	  env BUILD=$(BUILD) TOP_DIR=$(OWN_TOP_DIR) THREADS=$(OWN_THREADS) CORNER=$$SECOND $(OWN_STA) scripts/clock_report.tcl)
 
 # Slew on every clock-tree pin in each mode and corner
-own-clock-slew:
+own-clock-slew own-clock-slew-mirror_drive_eco:
 	$(call own_sweep,clock_slew,$(OWN_FLAT_MODES),$(OWN_CLOCK_CORNERS),\
-	  env BUILD=$(BUILD) THREADS=$(OWN_THREADS) MODE=$$FIRST CORNER=$$SECOND $(OWN_STA) scripts/clock_slew.tcl)
+	  env BUILD=$(BUILD) TOP_DIR=$(OWN_TOP_DIR) THREADS=$(OWN_THREADS) MODE=$$FIRST CORNER=$$SECOND \
+	  $(OWN_STA) scripts/clock_slew.tcl)
 
 # Hold-buffer share over both levels
-own-hold-share:
-	$(call own_run,hold_share,env BUILD=$(BUILD) $(OWN_OPENROAD) scripts/hold_share.tcl)
+own-hold-share own-hold-share-mirror_drive_eco:
+	$(call own_run,hold_share,env BUILD=$(BUILD) TOP_DIR=$(OWN_TOP_DIR) $(OWN_OPENROAD) scripts/hold_share.tcl)
 
 # Partition utilization
 own-utilization:
@@ -69,17 +82,17 @@ own-scan-shift-lane_quad:
 	  --netlist $(BUILD)/lane_quad/6_final.v --liberty $(OWN_CELL_LIBERTY) $(OWN_SRAM_LIBERTY) \
 	  --design designs/lane_quad.json --out $(OWN_DIR)/scan_shift/lane_quad --threads $(OWN_THREADS))
 
-own-scan-shift:
+own-scan-shift own-scan-shift-mirror_drive_eco:
 	$(call own_run,scan_shift,$(OWN_PYTHON) scripts/scan_shift/scan_shift.py --top mirror_drive \
-	  --netlist $(BUILD)/mirror_drive/6_final.v --netlist $(BUILD)/lane_quad/6_final.v \
+	  --netlist $(OWN_TOP_DIR)/6_final.v --netlist $(BUILD)/lane_quad/6_final.v \
 	  --liberty $(OWN_CELL_LIBERTY) $(OWN_SRAM_LIBERTY) \
-	  --design designs/mirror_drive.json --out $(OWN_DIR)/scan_shift/mirror_drive --threads $(OWN_THREADS))
+	  --design $(OWN_TOP_DESIGN) --out $(OWN_DIR)/scan_shift/mirror_drive --threads $(OWN_THREADS))
 
 # Four-state reset simulation on the RTL and on the synthesized netlists
-own-xcheck:
-	$(call own_run,xcheck_rtl,scripts/xcheck/xcheck.sh $(OWN_DIR)/xcheck/rtl $(OWN_RTL))
+own-xcheck own-xcheck-mirror_drive_eco:
+	$(call own_run,xcheck_rtl,scripts/xcheck/xcheck.sh $(OWN_DIR)/xcheck/rtl $(OWN_TOP_RTL))
 	$(call own_run,xcheck_synth,scripts/xcheck/xcheck.sh $(OWN_DIR)/xcheck/synth \
-	  $(BUILD)/mirror_drive/1_synth.v $(BUILD)/lane_quad/1_synth.v)
+	  $(OWN_TOP_DIR)/1_synth.v $(BUILD)/lane_quad/1_synth.v)
 
 # Strict antenna deck on each level's GDS, with the nets named from the databases
 # The sign-off command reads no antenna ratio of a net that crosses the
@@ -90,9 +103,9 @@ own-antenna-strict-lane_quad:
 	$(call own_run,antenna_strict_lane_quad,$(OWN_ANTENNA) $(BUILD)/lane_quad/6_final.gds lane_quad \
 	  $(OWN_DIR)/antenna_strict/lane_quad $(BUILD)/lane_quad/6_final.odb)
 
-own-antenna-strict:
-	$(call own_run,antenna_strict,$(OWN_ANTENNA) $(BUILD)/mirror_drive/6_final.gds mirror_drive \
-	  $(OWN_DIR)/antenna_strict/mirror_drive $(BUILD)/mirror_drive/6_final.odb $(BUILD)/lane_quad/6_final.odb)
+own-antenna-strict own-antenna-strict-mirror_drive_eco:
+	$(call own_run,antenna_strict,$(OWN_ANTENNA) $(OWN_TOP_DIR)/6_final.gds mirror_drive \
+	  $(OWN_DIR)/antenna_strict/mirror_drive $(OWN_TOP_DIR)/6_final.odb $(BUILD)/lane_quad/6_final.odb)
 
 # Stand-alone hand-off constraints of a level against the flow's, one mode and corner a pair of sessions
 # The flow's constraints are read on the final database with the sign-off helper, and the
@@ -113,12 +126,22 @@ endef
 
 own-handoff-sdc-%: handoff-sdc-%
 	$(call own_sweep,handoff_sdc_$*,$(OWN_HANDOFF_MODES),$(OWN_HANDOFF_CORNERS),\
-	  $(call own_handoff_timing,$*,$$FIRST,$$SECOND,$(BUILD)/$*/$*_$${FIRST}_$${SECOND}.sdc,$(OWN_HANDOFF_DIR)/$*_$${FIRST}_$${SECOND}))
+	  $(call own_handoff_timing,$*,$$FIRST,$$SECOND,$(BUILD)/$*/$(call handoff_design,$*)_$${FIRST}_$${SECOND}.sdc,$(OWN_HANDOFF_DIR)/$*_$${FIRST}_$${SECOND}))
 
 # Every check of a level, each run even when another fails
 OWN_CHECKS_lane_quad = own-utilization own-scan-shift-lane_quad own-antenna-strict-lane_quad own-handoff-sdc-lane_quad
 OWN_CHECKS_mirror_drive = own-flat-timing own-clock-report own-clock-slew own-hold-share own-scan-shift own-xcheck \
   own-antenna-strict own-port-paths own-handoff-sdc-mirror_drive
+
+# The ECO top, with its own build folder, design file and patched sources
+# Its xcheck reads the sources that make eco-sources writes, so run that first.
+OWN_CHECKS_mirror_drive_eco = $(addsuffix -mirror_drive_eco,own-flat-timing own-clock-report own-clock-slew \
+  own-hold-share own-scan-shift own-xcheck own-antenna-strict own-port-paths own-handoff-sdc)
+
+$(OWN_CHECKS_mirror_drive_eco): OWN_DIR = $(BUILD)/own_checks/mirror_drive_eco
+$(OWN_CHECKS_mirror_drive_eco): OWN_TOP_DIR = $(BUILD)/mirror_drive_eco
+$(OWN_CHECKS_mirror_drive_eco): OWN_TOP_DESIGN = designs/mirror_drive_eco.json
+$(OWN_CHECKS_mirror_drive_eco): OWN_TOP_RTL = $(call own_design_files,designs/mirror_drive_eco.json)
 
 own-checks-%:
 	@failed=""; for check in $(OWN_CHECKS_$*); do \
@@ -126,7 +149,7 @@ own-checks-%:
 	  if [ -n "$$failed" ]; then echo "own checks of $*: failed:$$failed"; exit 1; fi; \
 	  echo "own checks of $*: all passed"
 
-own-checks: own-checks-lane_quad own-checks-mirror_drive
+own-checks: own-checks-lane_quad own-checks-mirror_drive own-checks-mirror_drive_eco
 
 # Bad inputs
 # Each test builds a broken input under $(OWN_TESTS) and requires the check to
@@ -258,24 +281,37 @@ test-own-handoff-sdc:
 	$(call own_expect_failure,handoff_sdc_output_dropped,^FAIL handoff_sdc_timing: .* [0-9]+ setup endpoints against [0-9]+,\
 	  $(call own_handoff_timing,lane_quad,func,slow,$(OWN_HANDOFF_TEST)_dropped.sdc,$(OWN_HANDOFF_TEST)_dropped))
 
-# The top's abstract with a DAC pin left out and its Metal4 obstruction cut back below the keep-out
+# The top's abstract with a DAC pin left out and its Metal4 obstruction cut back below the keep-out,
+# and with the whole die obstructed, the keep-out included, as release 1.1 wrote it
 test-own-abstract:
 	@mkdir -p $(OWN_TESTS)
 	sed -f tests/cases/abstract_pin_and_keepout.sed $(BUILD)/mirror_drive/mirror_drive.lef \
 	  > $(OWN_TESTS)/mirror_drive_open.lef
-	$(call own_expect_failure,abstract_pin_and_keepout,^FAIL check_abstract: 4 problem,\
+	$(call own_expect_failure,abstract_pin_and_keepout,^FAIL check_abstract: 2 problem,\
 	  env BUILD=$(BUILD) LEF=$(OWN_TESTS)/mirror_drive_open.lef $(OWN_OPENROAD) scripts/check_abstract.tcl)
 	@grep -q "^problem: port dac15_load (SIGNAL) has no pin$$" $(OWN_TESTS)/abstract_pin_and_keepout.log || \
 	  { echo "test abstract_pin_and_keepout: the missing pin was not named"; exit 1; }
-	@grep -q "^problem: Metal4 leaves .* of the keep-out unobstructed$$" $(OWN_TESTS)/abstract_pin_and_keepout.log || \
-	  { echo "test abstract_pin_and_keepout: the open keep-out was not named"; exit 1; }
+	@grep -q "^problem: Metal4 leaves .* outside the keep-out unobstructed$$" $(OWN_TESTS)/abstract_pin_and_keepout.log || \
+	  { echo "test abstract_pin_and_keepout: the open Metal4 was not named"; exit 1; }
+	sed -f tests/cases/abstract_keepout_obstructed.sed $(BUILD)/mirror_drive/mirror_drive.lef \
+	  > $(OWN_TESTS)/mirror_drive_obstructed.lef
+	$(call own_expect_failure,abstract_keepout_obstructed,^FAIL check_abstract: 8 problem,\
+	  env BUILD=$(BUILD) LEF=$(OWN_TESTS)/mirror_drive_obstructed.lef $(OWN_OPENROAD) scripts/check_abstract.tcl)
+	@grep -q "^problem: no outline on OVERLAP" $(OWN_TESTS)/abstract_keepout_obstructed.log || \
+	  { echo "test abstract_keepout_obstructed: the missing outline was not named"; exit 1; }
+	@grep -q "^problem: TopMetal1 obstructs .* of the keep-out, below TopMetal2$$" \
+	  $(OWN_TESTS)/abstract_keepout_obstructed.log || \
+	  { echo "test abstract_keepout_obstructed: the obstructed keep-out was not named"; exit 1; }
+	@grep -q "^problem: TopMetal2 obstructs .* of the keep-out off the supply grid$$" \
+	  $(OWN_TESTS)/abstract_keepout_obstructed.log || \
+	  { echo "test abstract_keepout_obstructed: the obstruction beside the grid was not named"; exit 1; }
 
 # Every bad input, and the ones that need only placed databases
 test-own-checks-ci: test-own-xcheck test-own-scan-shift test-own-hold-share test-own-utilization test-own-antenna-strict
 
 test-own-checks:
 	@failed=""; for test in test-own-checks-ci test-own-flat-timing test-own-clock-report test-own-clock-slew \
-	    test-own-port-paths test-own-handoff-sdc test-own-abstract; do \
+	    test-own-port-paths test-own-handoff-sdc test-own-abstract test-handoff-manifest test-handoff-lef-pins; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$test || failed="$$failed $$test"; done; \
 	  if [ -n "$$failed" ]; then echo "bad-input tests failed:$$failed"; exit 1; fi; \
 	  echo "bad-input tests: every check failed as required"
@@ -286,9 +322,10 @@ test-own-checks:
   test-own-xcheck test-own-antenna-strict test-own-abstract test-own-checks-ci test-own-checks
 
 # Link and code paths of every partition instance, one mode and corner a session
-own-port-paths:
+own-port-paths own-port-paths-mirror_drive_eco:
 	$(call own_sweep,port_paths,$(OWN_FLAT_MODES),$(OWN_FLAT_CORNERS),\
-	  env BUILD=$(BUILD) THREADS=$(OWN_THREADS) MODE=$$FIRST CORNER=$$SECOND $(OWN_STA) scripts/port_paths.tcl)
+	  env BUILD=$(BUILD) TOP_DIR=$(OWN_TOP_DIR) THREADS=$(OWN_THREADS) MODE=$$FIRST CORNER=$$SECOND \
+	  $(OWN_STA) scripts/port_paths.tcl)
 
 test-own-port-paths:
 	@mkdir -p $(OWN_TESTS)
@@ -300,3 +337,6 @@ test-own-port-paths:
 	  OUT_DIR=$(OWN_TESTS)/port_paths_code_renamed $(OWN_STA) scripts/port_paths.tcl)
 
 .PHONY: own-port-paths test-own-port-paths test-own-handoff-sdc
+.PHONY: own-flat-timing-mirror_drive_eco own-clock-report-mirror_drive_eco own-clock-slew-mirror_drive_eco \
+  own-hold-share-mirror_drive_eco own-scan-shift-mirror_drive_eco own-xcheck-mirror_drive_eco \
+  own-antenna-strict-mirror_drive_eco own-port-paths-mirror_drive_eco

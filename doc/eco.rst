@@ -1,0 +1,70 @@
+Channel park ECO
+================
+
+Release 1.2 of the top adds the ``CHANNEL_PARK`` register (see the interface specification, section Channel park) as a functional ECO on the routed release 1.1 top. The partition, the release 1.1 RTL, bench and layout scripts are unchanged, so ``make`` still builds the release 1.1 top exactly as it was released, and the ECO then starts from that top's final database.
+
+Sources
+-------
+
+The change to the RTL and the bench is kept as two patches, ``eco/rtl.patch`` and ``eco/tb.patch``. ``make eco-sources`` copies ``rtl/`` and ``tb/`` to ``build/eco`` and applies them without fuzz, so a patch that no longer fits the frozen files stops the build. The patched design is described by ``designs/mirror_drive_eco.json`` and signed off by ``signoff/mirror_drive_eco.toml``.
+
+In the patched RTL the register bank holds ``CHANNEL_PARK`` at index 14 and answers reads of it, ``ID`` reads 0x4D440002, and the AHB slave maps index 14, which release 1.1 answered as an unmapped address. Each row's ``code_output`` keeps a copy of its four park bits, taken when ``field_go`` is high, which selects 2048 or the captured code ahead of the 48 DAC code registers of the row. Synthesis keeps bits 15 to 11 of the held write data, which the release 1.1 top removed because nothing read them.
+
+Synthesis of the patched RTL with the top's script gives 6,599 cells against 6,322 for release 1.1 (``synth_stat.txt`` of each build), so the change is estimated at 277 cells: 37 flip-flops, 2 clock gates and about 240 gates and buffers. The ECO's cell budget is one and a half times that, 415 cells, a goal of its sign-off.
+
+Logic
+-----
+
+The ECO adds the logic by hand, cell by cell, to the nets of the routed top, which keep the names that synthesis gave them. Register names follow the patched synthesis, so that the equivalence check pairs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Connections
+   * - address decode
+     - 1
+     - behind the slave's NAND of ``haddr[5:3]``, which flags indexes 14 and 15 as unmapped, a gate that also takes ``haddr[2]``
+   * - held write data, bits 15 to 11
+     - 5 scan flip-flops, 1 clock buffer
+     - ``hwdata`` bits on a fifth leaf of the gated fabric clock of bits 10 and below
+   * - write decode
+     - 5, and 2 buffers
+     - index 14 from ``u_control.access_index``, the request and acknowledge toggles, ``fabric_alive`` and ``access_write``
+   * - ``CHANNEL_PARK``
+     - 16 scan flip-flops, 16 multiplexers
+     - core clock, cleared by the core reset
+   * - read path
+     - 18, and 2 buffers
+     - after the drivers of ``u_control.access_rdata`` bits 15 to 0, with ``ID`` bits 1 and 0 changed
+   * - park copy
+     - 16 scan flip-flops, 16 multiplexers, 5 buffers for ``field_go``
+     - core clock, loaded when ``field_go`` is high, cleared by the core reset
+   * - code forcing
+     - 192, and 32 buffers
+     - ahead of the D pin of each ``dac<L>_code`` register, two buffers carrying each channel's copy to its twelve gates
+
+The flip-flops are the kit's scan flip-flop with reset, as every register of the top is after scan insertion. The release 1.1 netlist leaves the multiplexer of a register with an enable to synthesis, which maps most enables to clock gates. The ECO uses multiplexers on free-running leaves instead, so that the clock tree gains no gate. The repair of the new nets, the scan hops and the hold stage add buffers beyond the table, which the run record counts.
+
+Placement
+---------
+
+The fill cells are taken out, each new cell is put at the middle of the pins it connects to, and the legalizer moves only the new cells, with every other cell locked. The code forcing gates and each channel's copy stand in the east band beside the channel's DAC code registers, and ``CHANNEL_PARK`` and the decode beside the register bank in the south band. Fill goes back in the final stage. A fill cell is named after its row and site, so fill away from the new cells keeps its name and place, and only the fill cells around the new cells change.
+
+Scan, clocks and resets
+-----------------------
+
+The chains of the top are traced from their scan inputs. The new flip-flops of a clock domain are shared out over that domain's chains so that the chains stay within one flip-flop of each other, and each is stitched right after the nearest flip-flop of its chain, nearest pairs first. The 32 core flip-flops so add eight to each of the top's core chains (``scan_in`` bits 16 to 19, from 405, 406, 405 and 405 flip-flops to 414, 413, 413 and 413), and the five write-data flip-flops join the fabric chain (bit 21, from 388 to 393). A first hop longer than 100 um is driven by a buffer beside the existing flip-flop, so that the repair does not upsize it. The chains' lengths are traced again by the scan shift check on the final netlist.
+
+Each new core flip-flop's clock pin joins the nearest free-running core leaf that has fewer than eight sinks. The gate that clocks the held write data has four leaves of seven flip-flops each, one short of the fanout limit, so the five new bits get a fifth leaf buffer of the same type. It hangs on the net that drives bit 10's leaf buffer, behind the gate's delay buffers, so that it arrives with its siblings. The reset and scan enable pins join the nearest net with room in the buffer tree of a flip-flop of the same domain.
+
+Routing and repair
+------------------
+
+The ECO stage (``flow/mirror_drive_eco/park.tcl``) adds, places and stitches the cells, repairs slew, load and fanout of the new nets with every start cell locked, and routes the new and changed nets by an incremental global route and the detailed router, with antenna diodes where a net comes near its limit. It stops if a start cell was removed, resized or moved. The ECO's hold stage (``flow/mirror_drive_eco/hold.tcl``) extracts those routes, repairs slew and hold at both corners to a margin of 0.08 ns, above which every path of release 1.1 lies (its worst fast hold in the flow is +0.101 ns), so only the ECO's paths take buffers, and routes the new nets again. It writes the repaired cells to ``reports/6_4_hold.repairs.txt`` and stops when extracted fast hold is under 0.05 ns. The top's own final stage then fills, extracts every corner and writes the database, DEF, netlist and parasitics, and the GDS and views are written as for release 1.1. Rerun from the same start at one thread count, the stages give the same bytes.
+
+Sign-off
+--------
+
+``signoff/mirror_drive_eco.toml`` includes the same locked limits as the top, reads the patched RTL, its synthesis and the patched bench, and starts ``[frozen]`` from the release 1.1 top's final database, keeping its ports, pins, pin order, outline and placement. Its goals are no cell moved or removed, at most 415 cells added, and the clock power goal of 5.0 mW. The sign-off command leaves fill cells out of these counts. The equivalence check runs against the synthesis of the patched RTL, which maps the enables of the new registers to clock gates where the ECO uses multiplexers, and the command proves clock gates as enables. The bench runs ``channel_park`` in place of ``registers``, because the command allows twelve runs and the frozen bench has twelve. ``channel_park`` runs the whole register test first.

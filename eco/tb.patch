@@ -1,0 +1,486 @@
+--- a/tb/mirror_drive_tb.sv
++++ b/tb/mirror_drive_tb.sv
+@@ -211,6 +211,19 @@
+     hresetn_at_edge = hresetn;
+   end
+ 
++  // Phase of the last hclk rise after the core rise before it, in ns. The
++  // clocks are not locked, so it drifts by 0.02 ns an hclk period.
++  realtime core_rise_time = 0.0;
++  real     fabric_phase = 0.0;
++
++  always @(posedge core_clk) begin
++    core_rise_time = $realtime;
++  end
++
++  always @(posedge hclk) begin
++    fabric_phase = $realtime - core_rise_time;
++  end
++
+   task automatic wait_core(int cycles);
+     repeat (cycles) @(negedge core_clk);
+   endtask
+@@ -231,6 +244,7 @@
+   int   flash_errors_expected = 0;
+   int   fields_done = 0;
+   bit   load_running = 1'b0;
++  logic [15:0] park_now = 16'd0;
+ 
+   // ------------------------------------------------------------------
+   // AHB-Lite master
+@@ -531,6 +545,7 @@
+         weights_now.fall_end = data[10:0];
+         weights_now.fall_slope = data[27:16];
+       end
++      REG_CHANNEL_PARK: park_now = data[15:0];
+       default: ;
+     endcase
+   endfunction
+@@ -805,6 +820,7 @@
+     longint           first_edge;
+     bit               holds_half;
+     bit               by_flash;
++    logic [15:0]      park;
+   } field_expect_t;
+ 
+   field_expect_t expected_fields [$];
+@@ -815,6 +831,7 @@
+   longint        figure_reload = 0;
+   longint        codes_checked = 0;
+   longint        codes_parked = 0;
++  longint        codes_channel_parked = 0;
+   longint        codes_low = 0;
+   longint        codes_high = 0;
+ 
+@@ -835,6 +852,7 @@
+     field.first_edge = 0;
+     field.holds_half = 1'b1;
+     field.by_flash = 1'b0;
++    field.park = park_now;
+     return field;
+   endfunction
+ 
+@@ -858,7 +876,10 @@
+       x = blend(pixel, weight);
+       word = cal_word(field.seeds[lane / 4], lane, t);
+       code = lane_code(word, x);
+-      if (word[31] || word[30]) begin
++      if (field.park[lane]) begin
++        code = PARK_CODE;
++        codes_channel_parked++;
++      end else if (word[31] || word[30]) begin
+         codes_parked++;
+       end else if (code == 0) begin
+         codes_low++;
+@@ -867,9 +888,14 @@
+       end
+       codes_checked++;
+       if (dac_code[lane] != 12'(code)) begin
+-        fail($sformatf("field %0d read %0d (row %0d column %0d) channel %0d: code %0d, expected %0d (pixel %0d weight %0d x %0d word 0x%08h) at edge F+%0d",
++        string parked;
++        parked = "";
++        if (field.park[lane]) begin
++          parked = ", channel parked";
++        end
++        fail($sformatf("field %0d read %0d (row %0d column %0d) channel %0d: code %0d, expected %0d (pixel %0d weight %0d x %0d word 0x%08h%s) at edge F+%0d",
+                        field.image, t, r, column, lane, dac_code[lane], code, pixel, weight, x, word,
+-                       edge_number - field.start_edge));
++                       parked, edge_number - field.start_edge));
+       end
+     end
+   endfunction
+@@ -1127,6 +1153,7 @@
+       partition_seed[k] = -1;
+     end
+     weights_now = weight_reset();
++    park_now = 16'd0;
+     flash_errors_expected = 0;
+     load_running = 1'b0;
+   endfunction
+@@ -2865,7 +2892,8 @@
+     int id;
+     int resp;
+     int waits;
+-    unmapped[0] = 12'h038;
++    // 0x038 is CHANNEL_PARK from release 1.2, so the first probe moves to 0x044
++    unmapped[0] = 12'h044;
+     unmapped[1] = 12'h03C;
+     unmapped[2] = 12'h040;
+     unmapped[3] = 12'h100;
+@@ -3560,6 +3588,337 @@
+   endtask
+ 
+ 
++  // ------------------------------------------------------------------
++  // Channel park (release 1.2)
++
++  // Each parked channel keeps the flat code after its field, until the next code
++  task automatic check_parked_after(logic [15:0] park, string what);
++    for (int lane = 0; lane < 16; lane++) begin
++      if (park[lane] && dac_code[lane] != 12'(PARK_CODE)) begin
++        fail($sformatf("%s: channel %0d shows code %0d after its parked field, expected %0d until the next code",
++                       what, lane, dac_code[lane], PARK_CODE));
++      end
++    end
++  endtask
++
++  // Wait for a falling hclk edge whose hclk rise before it lies lo to hi ns after a core rise
++  task automatic wait_fabric_phase(real lo, real hi, string what);
++    int count;
++    count = 0;
++    do begin
++      @(negedge hclk);
++      count++;
++    end while (!(fabric_phase >= lo && fabric_phase <= hi) && count < 2000);
++    if (count >= 2000) begin
++      fail($sformatf("%s: hclk never rose %0.2f to %0.2f ns after a core rise", what, lo, hi));
++    end
++  endtask
++
++  // At a falling hclk edge with the bus idle: launch a register write 0.1 ns
++  // later, and raise flash so that core edge c0 + offset is the first to see
++  // it high, where c0 counts the core edges up to the launch. The same
++  // launch at the same phase of hclk against core_clk takes effect at the
++  // same core edge after c0. A flash that starts a field pushes its
++  // expectation with the given park mask.
++  task automatic aligned_write_flash(logic [11:0] addr, logic [31:0] data, int offset, bit starts_field,
++                                     logic [15:0] field_park, output longint flash_edge, output real phase,
++                                     input string what);
++    field_expect_t field;
++    longint c0;
++    int id;
++    int resp;
++    int waits;
++    logic [31:0] rdata;
++    if (address_valid || data_valid || ahb_queue.size() > 0) begin
++      fail($sformatf("%s: the bus is not idle for the aligned write", what));
++    end
++    if (offset < 2) begin
++      fail($sformatf("%s: flash offset %0d is too early to place", what, offset));
++      offset = 2;
++    end
++    #(0.1);
++    c0 = core_edge;
++    phase = fabric_phase;
++    flash_edge = c0 + offset;
++    id = ahb_push(addr, 1'b1, data, 3'd2, 1'b1, 1'b0, 1'b0, 2'b10);
++    if (starts_field) begin
++      if (full_fields.size() == 0) begin
++        fail($sformatf("%s: bench has no full field to flash", what));
++        starts_field = 1'b0;
++      end else begin
++        field = new_field(full_fields.pop_front());
++        field.park = field_park;
++        field.start_edge = flash_edge;
++        field.by_flash = 1'b1;
++      end
++    end
++    fork
++      begin
++        while (core_edge < flash_edge - 1) begin
++          @(negedge core_clk);
++        end
++        #(1.3);
++        if (starts_field) begin
++          expected_fields.push_back(field);
++        end
++        flash = 1'b1;
++        #(40.0);
++        flash = 1'b0;
++        #(40.0);
++      end
++      begin
++        ahb_wait(id, resp, rdata, waits);
++        if (resp != RESP_OKAY) begin
++          fail($sformatf("%s: write of 0x%08h to 0x%03h got response %0d", what, data, addr, resp));
++        end else begin
++          shadow_write(addr, data);
++        end
++      end
++    join
++  endtask
++
++  // A FLASH_ERRORS clear launched now and a flash at c0 + offset that is
++  // refused. The refusal is counted at edge F + 3, and when the clear takes
++  // effect in the same core cycle the event wins, so FLASH_ERRORS reads 1
++  // exactly when the clear takes effect at edge F + 3 or earlier.
++  task automatic flash_errors_probe(int offset, output bit counted, output real phase, input string what);
++    longint flash_edge;
++    logic [31:0] count;
++    @(negedge hclk);
++    aligned_write_flash(REG_FLASH_ERRORS, 32'd0, offset, 1'b0, 16'd0, flash_edge, phase, what);
++    wait_core(12);
++    reg_read(REG_FLASH_ERRORS, count);
++    if (count[15:0] > 16'd1) begin
++      fail($sformatf("%s: FLASH_ERRORS %0d after a clear and one refused flash", what, count[15:0]));
++    end
++    counted = (count[15:0] == 16'd1);
++  endtask
++
++  // Sweep the flash one core cycle at a time against a fixed FLASH_ERRORS
++  // clear, while the field that ends at edge last_edge refuses it as
++  // FIELD_BUSY. The first offset k whose flash is still counted puts the
++  // clear's edge at c0 + k + 3. Returns k and the phase to launch at.
++  task automatic find_write_edge(longint last_edge, output int k_found, output real phase_found, input string what);
++    bit counted;
++    real phase;
++    real previous_phase;
++    string seen;
++    k_found = -1;
++    phase_found = 0.0;
++    previous_phase = 0.0;
++    seen = "";
++    for (int k = 2; k <= 24; k++) begin
++      if (core_edge + 24 + 80 > last_edge) begin
++        fail($sformatf("%s: the sweep ran to the end of the field at offset %0d (%s)", what, k, seen));
++        return;
++      end
++      flash_errors_probe(k, counted, phase, what);
++      if (seen != "") begin
++        seen = {seen, " "};
++      end
++      seen = {seen, $sformatf("%0d:%0d", k, counted)};
++      if (phase < 1.0 || phase > 9.0) begin
++        fail($sformatf("%s: hclk rose %0.2f ns after a core rise in the sweep, too close to a core edge", what, phase));
++      end
++      if (counted) begin
++        if (k == 2) begin
++          fail($sformatf("%s: a flash at offset 2 is already counted after the clear, no boundary in the sweep", what));
++          return;
++        end
++        k_found = k;
++        phase_found = (phase + previous_phase) / 2.0;
++        break;
++      end
++      previous_phase = phase;
++    end
++    if (k_found < 0) begin
++      fail($sformatf("%s: no flash from offset 2 to 24 is counted after the FLASH_ERRORS clear (%s)", what, seen));
++      return;
++    end
++
++    // One more offset: a later flash is counted too
++    flash_errors_probe(k_found + 1, counted, phase, what);
++    seen = {seen, $sformatf(" %0d:%0d", k_found + 1, counted)};
++    if (!counted) begin
++      fail($sformatf("%s: FLASH_ERRORS boundary not monotonic over the flash offset (%s)", what, seen));
++    end
++    note($sformatf("%s: flash offset:FLASH_ERRORS after the clear %s; the clear takes effect at edge c0 + %0d, hclk %0.2f ns after core",
++                   what, seen, k_found + 3, phase_found));
++  endtask
++
++  // A CHANNEL_PARK write that takes effect at edge F + edge_after_f of a
++  // flash that starts a field. The alignment is found with FLASH_ERRORS on a
++  // field that runs just before, and checked again on the field itself.
++  // At F + 3 or earlier the write applies to the field; at F + 4 or later
++  // only from the next one.
++  task automatic park_at_flash_edge(int edge_after_f, logic [15:0] value, string what);
++    int k_found;
++    real phase_found;
++    real phase;
++    longint flash_edge;
++    longint last_edge;
++    logic [15:0] park_before;
++    logic [15:0] expected;
++    bit counted_early;
++    bit counted_late;
++
++    // The sweep runs in the first microseconds of the field before, from
++    // hclk rising 8.5 ns after core, and drifts 1 ns a microsecond
++    wait_fabric_phase(8.2, 8.8, what);
++    flash_field({what, ": field for the sweep"});
++    last_edge = expected_fields[expected_fields.size() - 1].start_edge + CODE_START + FIELD_READS - 1;
++    find_write_edge(last_edge, k_found, phase_found, what);
++    wait_fields_done(what);
++    if (k_found < 0) begin
++      return;
++    end
++
++    // The write at the phase of the sweep's boundary
++    park_before = park_now;
++    expected = (edge_after_f <= 3) ? value : park_before;
++    wait_fabric_phase(phase_found - 0.3, phase_found + 0.3, what);
++    aligned_write_flash(REG_CHANNEL_PARK, {16'd0, value}, k_found + 3 - edge_after_f, 1'b1, expected, flash_edge, phase, what);
++    note($sformatf("%s: CHANNEL_PARK 0x%04h written at edge F+%0d of the flash at edge %0d (hclk %0.2f ns after core), field %0d parks 0x%04h",
++                   what, value, edge_after_f, flash_edge, phase, expected_fields[expected_fields.size() - 1].image, expected));
++
++    // Check that the alignment held through the write
++    flash_errors_probe(k_found - 1, counted_early, phase, what);
++    flash_errors_probe(k_found, counted_late, phase, what);
++    if (counted_early || !counted_late) begin
++      fail($sformatf("%s: alignment moved: flash offsets %0d and %0d read FLASH_ERRORS %0d and %0d after the clear, expected 0 and 1",
++                     what, k_found - 1, k_found, counted_early, counted_late));
++    end
++    wait_fields_done(what);
++    check_parked_after(expected, what);
++    reg_check(REG_CHANNEL_PARK, {16'd0, value}, 32'hFFFF_FFFF, {what, ": CHANNEL_PARK after the field"});
++    expect_errors(ERR_FIELD_BUSY, {what, ": the probe flashes are refused as FIELD_BUSY"});
++    reg_write(REG_FLASH_ERRORS, 32'd0);
++    flash_errors_expected = 0;
++    expect_flash_errors({what, ": FLASH_ERRORS cleared"});
++  endtask
++
++  // Called after run_registers(), which the channel_park run runs first
++  task automatic run_channel_park();
++    logic [31:0] patterns [7];
++
++    note("channel_park: ID, reset value and read-back of CHANNEL_PARK");
++    reg_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "channel_park: ID");
++    reg_check(REG_CHANNEL_PARK, 32'd0, 32'hFFFF_FFFF, "channel_park: CHANNEL_PARK reset value");
++    patterns[0] = 32'hFFFF_FFFF;
++    patterns[1] = 32'hA5A5_A5A5;
++    patterns[2] = 32'h5A5A_5A5A;
++    patterns[3] = 32'h0001_8001;
++    patterns[4] = 32'hFFFF_0000;
++    patterns[5] = 32'h0000_7FFE;
++    patterns[6] = 32'h0000_0000;
++    for (int i = 0; i < 7; i++) begin
++      reg_write(REG_CHANNEL_PARK, patterns[i]);
++      reg_check(REG_CHANNEL_PARK, patterns[i] & CHANNEL_PARK_MASK, 32'hFFFF_FFFF, "channel_park: CHANNEL_PARK read-back");
++    end
++    reg_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "channel_park: ID after CHANNEL_PARK writes");
++    reg_write(REG_FLASH_ERRORS, 32'd0);
++    reg_write(REG_ERROR, 32'hFF);
++    reg_write(REG_IRQ_STATUS, 32'hF);
++    reg_write(REG_IRQ_ENABLE, 32'd0);
++    flash_errors_expected = 0;
++
++    note("channel_park: a write during BIST changes only the register");
++    reg_write(REG_CHANNEL_PARK, 32'h7BDE);
++    fork
++      bist_once(1'b0, 32'd0, "channel_park: BIST");
++      begin
++        wait_status(ST_BIST_ACTIVE, ST_BIST_ACTIVE, 20, "channel_park: BIST active");
++        reg_write(REG_CHANNEL_PARK, 32'h8421);
++        reg_check(REG_CHANNEL_PARK, 32'h8421, 32'hFFFF_FFFF, "channel_park: CHANNEL_PARK written during BIST");
++        reg_check(REG_STATUS, ST_BIST_ACTIVE, ST_BIST_ACTIVE, "channel_park: BIST still active after the CHANNEL_PARK write");
++      end
++    join
++    credits_settle("channel_park: after BIST");
++
++    note("channel_park: calibration reloaded after BIST; the next field parks channels 0, 5, 10 and 15");
++    send_field(501);
++    send_field(502);
++    load_all(111, "channel_park");
++    wait_fields_received(2, "channel_park");
++    send_field(503);
++    send_field(504);
++    flash_field("channel_park field 501, park 0x8421 from the write during BIST");
++
++    note("channel_park: a write during a field applies from the next field, setting and clearing bits");
++    wait_read(300, "channel_park");
++    reg_write(REG_CHANNEL_PARK, 32'h4813);
++    reg_check(REG_CHANNEL_PARK, 32'h4813, 32'hFFFF_FFFF, "channel_park: CHANNEL_PARK written during field 501");
++    wait_fields_done("channel_park field 501");
++    check_parked_after(16'h8421, "channel_park: after field 501");
++    flash_field("channel_park field 502, park 0x4813 from the write during field 501");
++    wait_read(300, "channel_park");
++    reg_write(REG_CHANNEL_PARK, 32'd0);
++    wait_fields_done("channel_park field 502");
++    check_parked_after(16'h4813, "channel_park: after field 502");
++
++    note("channel_park: CHANNEL_PARK write at edge F+3 of the flash applies to its field");
++    wait_fields_received(2, "channel_park");
++    send_field(505);
++    send_field(506);
++    park_at_flash_edge(3, 16'h00F0, "channel_park: write at F+3");
++
++    note("channel_park: CHANNEL_PARK write at edge F+4 of the flash applies from the next field");
++    wait_fields_received(2, "channel_park");
++    send_field(507);
++    send_field(508);
++    park_at_flash_edge(4, 16'h0F0F, "channel_park: write at F+4");
++    wait_fields_received(1, "channel_park");
++    flash_field("channel_park field 507, park 0x0F0F from the write at F+4 of the field before");
++    wait_fields_done("channel_park field 507");
++
++    note("channel_park: FIELD_START through CTRL, CHANNEL_PARK written just before and just after");
++    send_field(509);
++    send_field(510);
++    wait_fields_received(1, "channel_park");
++    reg_write(REG_CHANNEL_PARK, 32'hF00F);
++    register_start_field(CTRL_FIELD_START, "channel_park field 508, park 0xF00F written before the CTRL write");
++    reg_write(REG_CHANNEL_PARK, 32'h3C3C);
++    reg_check(REG_CHANNEL_PARK, 32'h3C3C, 32'hFFFF_FFFF, "channel_park: CHANNEL_PARK written after the CTRL write");
++    wait_fields_done("channel_park field 508");
++    check_parked_after(16'hF00F, "channel_park: after field 508");
++    wait_fields_received(1, "channel_park");
++    flash_field("channel_park field 509, park 0x3C3C written after the CTRL write of the field before");
++    wait_fields_done("channel_park field 509");
++
++    note("channel_park: a write during a calibration load changes only the register");
++    start_load(2, "channel_park");
++    push_cal_words(2, 112, 0, CAL_WORDS / 2, 1'b1);
++    reg_write(REG_CHANNEL_PARK, 32'h1248);
++    reg_check(REG_CHANNEL_PARK, 32'h1248, 32'hFFFF_FFFF, "channel_park: CHANNEL_PARK written during a load");
++    reg_check(REG_STATUS, ST_LOAD_ACTIVE, ST_LOAD_ACTIVE, "channel_park: load still active after the CHANNEL_PARK write");
++    push_cal_words(2, 112, CAL_WORDS / 2, CAL_WORDS / 2, 1'b1);
++    finish_load(2, 112, "channel_park");
++    wait_fields_received(1, "channel_park");
++    send_field(511);
++    flash_field("channel_park field 510, park 0x1248 from the write during the load");
++    wait_fields_done("channel_park field 510");
++    check_parked_after(16'h1248, "channel_park: after field 510");
++
++    note("channel_park: core reset during a field that parks every channel");
++    reg_write(REG_CHANNEL_PARK, 32'hFFFF);
++    wait_fields_received(1, "channel_park");
++    flash_field("channel_park field 511, park 0xFFFF");
++    wait_read(400, "channel_park");
++    pulse_resets(1'b1, 1'b0, 1'b0, 150.0);
++    wait_fabric(8);
++    reg_check(REG_CHANNEL_PARK, 32'd0, 32'hFFFF_FFFF, "channel_park: CHANNEL_PARK after the core reset");
++    credits_settle("channel_park: after the core reset");
++    send_field(512);
++    load_all(113, "channel_park");
++    wait_fields_received(1, "channel_park");
++    flash_field("channel_park field 512, nothing parked after the core reset");
++    wait_fields_done("channel_park field 512");
++    reg_check(REG_CHANNEL_PARK, 32'd0, 32'hFFFF_FFFF, "channel_park: CHANNEL_PARK after the field");
++    expect_errors(32'd0, "channel_park: at the end");
++    credits_settle("channel_park: at the end");
++    note($sformatf("channel_park: %0d codes checked, %0d of them on parked channels", codes_checked, codes_channel_parked));
++  endtask
++
+   initial begin
+     int watchdog_us;
+     int fault_model;
+@@ -3600,11 +3959,17 @@
+       "reset_fabric": run_reset_fabric();
+       "reset_sweep":  run_reset_sweep();
+       "first_cycle":  run_first_cycle();
+-      "registers":    run_registers();
++      "registers", "channel_park": run_registers();
+       "link_errors":  run_link_errors();
+       "cal_reset":    run_cal_reset();
+       default:        fail($sformatf("no run named %s", test_name));
+     endcase
++
++    // The channel_park run stands in for registers at sign-off: it runs the
++    // registers run first, from the one call site above
++    if (test_name == "channel_park") begin
++      run_channel_park();
++    end
+     finish_run();
+   end
+ 
+--- a/tb/mirror_drive_tb_pkg.sv
++++ b/tb/mirror_drive_tb_pkg.sv
+@@ -28,11 +28,16 @@
+   localparam logic [11:0] REG_IRQ_ENABLE   = 12'h02C;
+   localparam logic [11:0] REG_IRQ_STATUS   = 12'h030;
+   localparam logic [11:0] REG_FIELD_COUNT  = 12'h034;
++  localparam logic [11:0] REG_CHANNEL_PARK = 12'h038;
+ 
+-  localparam logic [31:0] ID_VALUE   = 32'h4D44_0001;
++  localparam logic [31:0] ID_VALUE   = 32'h4D44_0002;
+   localparam logic [31:0] RISE_RESET = 32'h0FF0_0000;
+   localparam logic [31:0] FALL_RESET = 32'h0FF0_07FF;
+ 
++  // CHANNEL_PARK: bit L parks DAC channel L at the flat code
++  localparam logic [31:0] CHANNEL_PARK_MASK = 32'h0000_FFFF;
++  localparam int          PARK_CODE = 2048;
++
+   // CTRL bits
+   localparam logic [31:0] CTRL_FIELD_START = 32'h1;
+   localparam logic [31:0] CTRL_LOAD_START  = 32'h2;

@@ -1,0 +1,81 @@
+# Channel park ECO hold repair on extracted routes
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib stage.tcl]
+source [file join $flow_dir mirror_drive top.tcl]
+source [file join $flow_dir mirror_drive_eco eco_lib.tcl]
+set hold_in $::env(HOLD_IN)
+set hold_out $::env(HOLD_OUT)
+
+# Extract the input routes in a session of their own
+# The router rejects the wires that extraction leaves in memory (DRT-1010).
+if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
+  read_db [file join $build_dir $hold_in.odb]
+  write_kit_spefs [file join $build_dir $hold_in]
+  exit
+}
+
+open_tree_stage [file join $build_dir $hold_in.odb]
+set_dont_use $kit_dont_use
+estimate_parasitics -placement
+read_spef -corner slow [file join $build_dir ${hold_in}_slow.spef]
+read_spef -corner fast [file join $build_dir ${hold_in}_fast.spef]
+report_stage_timing ${hold_out}_extracted
+report_stage_electrical ${hold_out}_extracted
+note_start_cells
+
+# Repair slew, load and hold at both corners
+# The repair works to the final hold margin rather than the routed one. The
+# start's worst fast hold is above it, so only the paths that the ECO made or
+# changed take buffers. The nets that the repair changes are estimated at the fast
+# corner as in the top's own hold stage.
+global_route -start_incremental
+set fast_wire_resistance 6.31424e-4
+set fast_wire_capacitance [expr {8.57431e-5 * [dict get $kit_rc_scale fast]}]
+set_wire_rc -signal -corner fast -resistance $fast_wire_resistance -capacitance $fast_wire_capacitance
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set_layer_rc -corner fast -layer $layer -resistance $fast_wire_resistance -capacitance $fast_wire_capacitance
+}
+set eco_hold_margin [expr {$hold_margin + 0.03}]
+repair_with_scan_enable_free $scan_enable_port 0 {
+  repair_with_scan_enable_free $test_mode_port 0 {
+    repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+}
+global_connect
+legalize_new_cells
+check_start_cells
+
+# List the cells that the repair added, with the nets they drive
+set repairs {}
+foreach inst [[block_db] getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getName] ni $fill_cells} {
+    lappend repairs "[$inst getName] [[$inst getMaster] getName] [[output_net $inst] getName]"
+  }
+}
+set handle [open [file join $report_dir $hold_out.repairs.txt] w]
+puts $handle [join $repairs "\n"]
+close $handle
+puts "ECO hold: [llength $repairs] cells added"
+
+route_changed_nets $hold_out [changed_nets]
+report_hold_buffers $hold_out
+save_stage $hold_out
+
+# Extract the new routes and time them at both corners
+# The database is written first, since extraction drops the router's patches.
+write_kit_spefs [file join $build_dir $hold_out]
+read_spef -corner slow [file join $build_dir ${hold_out}_slow.spef]
+read_spef -corner fast [file join $build_dir ${hold_out}_fast.spef]
+report_stage_timing $hold_out
+report_stage_electrical $hold_out
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew capacitance fanout input_pin net} -digits 3 \
+  > [file join $report_dir $hold_out.fast_hold_paths.txt]
+
+# Stop when extracted hold at the fast corner is under the margin
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$hold < $hold_margin} {
+  error [format "$hold_out: fast hold %.3f ns after the reroute, under the %.3f ns margin" $hold $hold_margin]
+}
+puts [format "ECO hold: fast hold %.3f ns after the reroute, margin %.3f ns" $hold $hold_margin]
