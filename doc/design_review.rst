@@ -193,3 +193,63 @@ This review read the release 1.0 hand-off as a chip integrator would use it, and
      - minor
      - The reports, the excerpt writer and the manifest write paths relative to the checkout, the build as ``build/`` and the kit as ``$PDK_ROOT``. The excerpts of sign-off runs and own checks are written by ``scripts/write_excerpts.sh`` from the saved logs, not copied by hand.
      - The release 1.1 excerpts, searched for ``/work/``, ``/var/`` and ``/opt/``.
+
+Channel park ECO review
+-----------------------
+
+This review read the requirements, the specification of ``CHANNEL_PARK`` and the ECO plan (``doc/eco.rst``) before the ECO was built, and worked each case on the patched RTL in simulation. E1 to E6 are its findings. E7 and E8 came from a review of the release 1.1 hand-off and CI, and E9 from the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The AHB slave still mapped indexes 0 to 13 only, so a write of 0xFFFF to 0x038 completed with OKAY, wrote nothing and read back 0. The patched bench's read-back failed the same way, and an equivalence check against the synthesis of the same RTL could not see it.
+     - serious
+     - The RTL patch maps index 14. The ECO puts a gate that also takes ``haddr[2]`` behind the slave's one NAND of ``haddr[5:3]``, so that only index 15 stays unmapped.
+     - Bench run ``channel_park`` (read-back and parked fields) on the patched RTL, and sign-off ``gatesim`` of it on the ECO's final netlist.
+   * - E2
+     - The flash rule named core edges F + 3 and F + 4 for a register write, while the specification gave the write's crossing only as typically 4 to 8 ``hclk`` cycles, so a testbench could not say which field a write near a flash must park.
+     - moderate
+     - The specification gives the core edge of a register write in terms of the ``hclk`` edges of its transfer, and the same-cycle rule of ``FLASH_ERRORS`` lets a bench find it. The bench measures the alignment with a swept refused flash before each edge case and checks it again after.
+     - Bench run ``channel_park``: a write at F + 3 parks its field, one at F + 4 parks only the next. Copies of the RTL that take the park bits one edge early, one edge late or not at all each fail it.
+   * - E3
+     - The ECO's bench list had ``channel_park`` in place of ``registers``, the only run that checks ``ID``, the read-only registers, unmapped addresses and size errors, and the frozen ``registers`` run probes 0x038 as unmapped.
+     - moderate
+     - ``channel_park`` runs the whole register test first, from the same call site, because the sign-off command allows twelve runs. The unmapped probe moves to 0x044, and ``+test=registers`` still runs alone.
+     - Sign-off ``bench``, ``gatesim``, ``coverage`` and ``mutants`` on ``signoff/mirror_drive_eco.toml``.
+   * - E4
+     - Stitching each new flop after its nearest scan flop put all 16 ``CHANNEL_PARK`` flops on one core chain, for lengths of 422, 410, 410 and 411 against the one-flop spread that the scan plan holds.
+     - moderate
+     - The new flops of a domain are shared out over its chains, nearest pairs first, which gives 414, 413, 413 and 413. A long first hop is driven by a buffer beside the existing flop, since the first build with the shared chains upsized one (``lk_data[108]_reg``) and the stage stopped on its own check of the start's cells.
+     - Own check ``scan_shift`` on the ECO's final netlist, and the chain lengths in the ECO stage's log.
+   * - E5
+     - The plan hung every new flop on a leaf with fewer than eight sinks, but the gate that clocks the held write data has four leaves of seven, so five new bits had four places.
+     - minor
+     - A fifth leaf buffer of the same type, described in the plan. Its first place, on the gate's output, bypassed the gate's delay buffers and set the fabric skew to 0.985 ns. It now hangs on the net of bit 10's leaf buffer, which gives 0.107 ns against 0.090 ns in release 1.1.
+     - Flow clock report of the ECO's final stage, own check ``clock_report`` and sign-off ``clocks``.
+   * - E6
+     - A core reset during a parked field takes every ``dac<L>_code`` to 0, which is full tilt rather than flat, while the specification said a parked channel keeps 2048.
+     - minor
+     - The specification says that a core reset sets every code and strobe to 0 until the next field, parked channels included. The behaviour is that of release 1.1.
+     - Specification only. The bench's ``channel_park`` checks that the register and its copy clear and that the reset field sends no more codes.
+   * - E7
+     - The top's abstract obstructed the whole die on Metal1 to TopMetal2, the keep-out included, so a chip placer and router following the integration notes would report the process monitor and its quiet supply as overlapping the top.
+     - moderate
+     - The abstract has the keep-out as a notch in its ``OVERLAP`` outline, with nothing obstructed below TopMetal2 there and TopMetal2 only over the top's own supply shapes. Both tops' abstracts are written so, and the integration notes say the same.
+     - ``scripts/check_abstract.tcl`` on both tops' views, and its bad-input test, which feeds it the release 1.1 abstract and requires it to fail.
+   * - E8
+     - CI checked no part of the ECO, so a frozen file changed under a patch's hunk, or a broken patched bench, would land unseen.
+     - moderate
+     - CI makes the patched sources, runs the sign-off command's lock, design and bench checks and its early run on the ECO's configuration, and fails when a patch does not apply without fuzz.
+     - ``make ci``, and its test ``test-eco-sources``, which changes a line under the RTL patch's hunk and requires the copy to fail.
+   * - E9
+     - The specification said that a ``CHANNEL_PARK`` write that completes before the ``CTRL`` write starts applies to that field, which is unclear when the ``CTRL`` address phase overlaps the write's data phase.
+     - minor
+     - The rule names the write's response and the ``CTRL`` write's address phase.
+     - Bench run ``channel_park``, with sequential transfers.

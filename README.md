@@ -62,7 +62,7 @@ You need the tools listed below on the `PATH` and the IHP SG13G2 PDK in `$PDK_RO
 
     make ci
 
-CI runs it through `.ci/run`, which installs the Debian packages that it uses. It runs the sign-off command's lock, design and bench checks and its coverage check on both levels and its mutant check on the top, the reference model's self-test, the flow of both levels through placement with the floorplan and scan check and that check's bad-input tests, `signoff run --early` on both levels, the four-state reset simulation, and the bad-input tests of the project's own sign-off scripts that need no routed layout.
+CI runs it through `.ci/run`, which installs the Debian packages that it uses. It makes the ECO's patched sources, failing when a patch no longer applies to the frozen files, and runs the sign-off command's lock, design and bench checks on both levels and on the ECO's configuration, its coverage check on both levels and its mutant check on the top, the reference model's self-test, the flow of both levels through placement with the floorplan and scan check and that check's bad-input tests, `signoff run --early` on both levels and on the synthesis of the ECO's RTL, the four-state reset simulation, and the bad-input tests of the project's own sign-off scripts that need no routed layout.
 
 ## Hand-off
 
@@ -71,7 +71,8 @@ CI runs it through `.ci/run`, which installs the Debian packages that it uses. I
 | Level | Views |
 |---|---|
 | `lane_quad` | GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, stand-alone SDC for `func` and `shift` at each corner, and the port budgets |
-| `mirror_drive` | GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, stand-alone SDC for `func` and `shift` at each corner |
+| `mirror_drive` (release 1.1) | GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, stand-alone SDC for `func` and `shift` at each corner |
+| `mirror_drive_eco` (release 1.2) | the same views of the ECO'd top, with the file names of `mirror_drive` |
 
 The integration notes (`doc/integration.rst`) give the partition's port budgets and their inside share on each instance, its clock insertion and how the top's tree allows for it, supplies, pins, the keep-out, antennas at the partition's edge, fill and density, and what must not change without a new sign-off.
 
@@ -84,7 +85,7 @@ The project needs, on the PATH: the `signoff` command (the project's sign-off; i
 | Target | What it does |
 |---|---|
 | `make ci` | the CI checks listed above |
-| `make bench` | sign-off lock, design and bench on both levels |
+| `make bench` | sign-off lock, design and bench on both levels and on the ECO's configuration |
 | `make coverage` | sign-off coverage check on both levels |
 | `make mutants` | sign-off mutant check on the top |
 | `make model` | the Murphi models of half ownership, credits and arbitration (outside CI) |
@@ -93,11 +94,14 @@ The project needs, on the PATH: the `signoff` command (the project's sign-off; i
 | `make handoff-mirror_drive` | the top to GDS, LEF and per-corner Liberty, on the partition's views |
 | `make clock-power` | the top's clock power by role in the tree at one stage (`CLOCK_POWER_STAGE`, default `6_final`), with the activity of a sign-off power run |
 | `make handoff-sdc` | each level's stand-alone SDC for every mode and corner, with the port budgets resolved on the final layouts |
-| `make handoff` | both levels, then every hand-off view copied and listed in `build/handoff/` |
+| `make eco-sources` | the ECO's patched RTL and bench in `build/eco/`, failing when a patch does not apply to the frozen files |
+| `make gds-mirror_drive_eco` | the release 1.2 top: the ECO on the release 1.1 top's final database, to GDS |
+| `make handoff-mirror_drive_eco` | the release 1.2 top's LEF and per-corner Liberty |
+| `make handoff` | both levels and the release 1.2 top, then every hand-off view copied and listed in `build/handoff/` |
 | `make own-checks` | the project's own sign-off scripts on the final databases: flat timing, clock report and slew, hold share, utilization, scan shift, reset X-check, the strict antenna deck on both levels' GDS, the port paths of each instance, and the stand-alone SDC of each level timed against the flow's |
 | `make own-port-paths` | hold, setup and inside share of the `lk_*` and `cd_*` paths of each instance, per mode and corner |
 | `make test-own-checks` | each own check on a bad input, which it must fail |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and the own checks |
+| `make signoff` | every level and the ECO from a clean checkout to GDS, then the sign-off command and the own checks on `lane_quad`, `mirror_drive` and `mirror_drive_eco`, side by side, each with a log in `build/signoff/` |
 | `make images` | the small layout pictures in `runs/images/` from the final layouts |
 
 ## Repository
