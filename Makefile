@@ -56,32 +56,35 @@ early-all: early-lane_quad early-mirror_drive early-mirror_drive_eco
 
 # Every level to GDS, then the sign-off command on each level and the own checks
 # The partition is built in a make of its own first, because the top's rules
-# choose between its views and an abstract when the makefiles are read. The three
-# levels are then judged side by side, each with its share of the threads and a
-# log of its own, and every step runs even when another fails.
+# choose between its views and an abstract when the makefiles are read. The
+# sign-off runs go one level at a time, the partition first, since a top's run
+# reads the partition's run (levels, LVS inside it and its power) and two tops'
+# DRC runs side by side ran out of memory. The own checks run beside them, with
+# a log of their own. Every step runs even when another fails.
 SIGNOFF_LEVELS = lane_quad mirror_drive mirror_drive_eco
-SIGNOFF_THREADS_lane_quad = 3
-SIGNOFF_THREADS_mirror_drive = 5
-SIGNOFF_THREADS_mirror_drive_eco = 5
 
 signoff:
 	$(MAKE) handoff-lane_quad
 	$(MAKE) gds-mirror_drive
 	$(MAKE) eco-sources gds-mirror_drive_eco
 	@mkdir -p $(BUILD)/signoff
-	@$(foreach level,$(SIGNOFF_LEVELS),echo "signoff: $(level), log $(BUILD)/signoff/$(level).log"; \
-	  { status=0; \
-	    signoff run -j $(SIGNOFF_THREADS_$(level)) signoff/$(level).toml --out $(BUILD)/signoff/$(level) || status=1; \
-	    $(MAKE) --no-print-directory own-checks-$(level) || status=1; \
-	    echo "signoff: $(level) exit status $$status"; } > $(BUILD)/signoff/$(level).log 2>&1 & ) wait
-	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	  grep -E "^(SIGNOFF|own checks of)" $(BUILD)/signoff/$$level.log; \
-	  grep -q "^signoff: $$level exit status 0$$" $(BUILD)/signoff/$$level.log || status=1; \
-	done; exit $$status
+	@echo "signoff: own checks of every level, log $(BUILD)/signoff/own_checks.log"
+	@{ status=0; \
+	  for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory own-checks-$$level || status=1; done; \
+	  echo "signoff: own checks exit status $$status"; } > $(BUILD)/signoff/own_checks.log 2>&1 & \
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	wait; \
+	grep -E "^own checks of" $(BUILD)/signoff/own_checks.log; \
+	grep -q "^signoff: own checks exit status 0$$" $(BUILD)/signoff/own_checks.log || status=1; \
+	exit $$status
 
 # Small layout pictures for runs/images from the final layouts' pictures
 images:
 	convert $(BUILD)/mirror_drive/reports/routed.png -resize 640x -colors 64 PNG8:runs/images/mirror_drive_routed.png
+	convert $(BUILD)/mirror_drive_eco/reports/routed.png -resize 640x -colors 64 PNG8:runs/images/mirror_drive_eco_routed.png
 	convert $(BUILD)/lane_quad/reports/routed.png -resize 800x -colors 64 PNG8:runs/images/lane_quad_routed.png
 
 clean:
