@@ -3,7 +3,7 @@ Integration notes
 
 The lane partition ``lane_quad`` is hardened once and placed four times in the top, as ``u_quad0`` to ``u_quad3``. Its link inputs arrive on the west edge from the top's launch registers, and its codes leave on the east edge to the top's capture registers. The one clock port, ``clk``, carries the top's core clock. You receive both levels as layouts, netlists, parasitics and constraints, and the partition also as an abstract and timing views.
 
-Unless a figure names another run, it was measured in the sign-off run of record of commit 0bef97e, which is release 1.1.
+Unless a figure names another run, it was measured in the sign-off run of record of commit 0bef97e, which is release 1.1. Release 1.2 is an ECO of the top that adds the ``CHANNEL_PARK`` register, and the section Release 1.2 says what it changes for you.
 
 Hand-off views
 --------------
@@ -45,6 +45,31 @@ Hand-off views
 The top's abstract is checked against its final database when it is written (``scripts/check_abstract.tcl``): the die size, every port with its direction, layer and shapes, the outline, and the obstructions in and around the keep-out as Keep-out describes them. The check fails on an abstract that obstructs the keep-out, such as the one in release 1.1's hand-off. The timing views leave out the constraints' 5% derate, so you apply your own. In the top's views the ``max_clock_tree_path`` of ``core_clk`` leaves out the partitions' own clock tree and reads below the minimum (2.939 against 3.975 ns at the slow corner). Balance your clock against the top's core insertion instead, which is 3.996 to 4.312 ns at the slow corner, midway between the early and late arrivals and without a driving cell (``build/mirror_drive/reports/6_views.clock_core_slow_mid.txt``, written with the views from the layouts of the sign-off run of record).
 
 The SDC files need nothing but an STA tool. ``make handoff-sdc`` writes them from the flow's constraints on the final layouts, with each port budget resolved to the ``-reference_pin`` of the register nearest its clock's mean arrival, as sign-off resolves it. That register differs between corners, so read each file with its own corner's Liberty and SPEF, and read the cells' Liberty from ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, which sign-off reads. ``make own-handoff-sdc-lane_quad own-handoff-sdc-mirror_drive`` times every file in plain ``sta`` on the netlist and fails unless each endpoint's setup and hold slack is within 0.001 ns of the slack that the flow's constraints give on the database. For flat timing, read both netlists with the top linked, the top's SPEF, and the partition's SPEF once for each instance. ``scripts/flat_timing.tcl`` and ``scripts/port_paths.tcl`` do this, one corner and mode per session.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the top by an ECO on its release 1.1 layout (``doc/eco.rst``) and leaves the partition as it was. Its views are in ``build/handoff/mirror_drive_eco/`` with the same file names as release 1.1's in ``build/handoff/mirror_drive/``, and ``ID`` reads 0x4D440002 where release 1.1 reads 0x4D440001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - After the ECO
+   * - partition views, port budgets and partition SPEF
+     - keep: unchanged
+   * - top LEF
+     - take again for the keep-out notch, which both tops' abstracts now have; the pins and size equal release 1.1's (``make handoff`` compares them)
+   * - top GDS, netlist and SPEF
+     - take again: 372 cells and 819 nets were added or rerouted
+   * - top Liberty
+     - take again: the core insertion at the slow corner stays 4.312 ns midway, but the timing arcs of the new registers and read path are new
+   * - stand-alone SDC
+     - take again with the other views, although their constraints are those of release 1.1, because each file names the reference pins of the layout it was written on
+   * - pins, outline, supply grid, keep-out and placement of the partitions
+     - keep: the sign-off of release 1.2 holds the pins, pin order, outline and every placed cell of release 1.1 unchanged
+   * - scan chains
+     - the top's four core chains are 414, 413, 413 and 413 flip-flops long and the fabric chain 393, so take the new netlist for your test patterns
 
 Partition port budgets
 ----------------------
@@ -156,7 +181,7 @@ The top's row tap drives the partition's ``clk`` pin through a short chain of tw
      - 0.551 to 0.638
      - 0.588 to 0.589
 
-The flat figures count from the output of the top's buffer that drives ``clk``, so they include the route to the pin and the real slew there, and lie about 0.1 ns above the view at the slow corner. The four instances agree within 0.002 ns. The typical row's flat figures come from a run of the port path report at that corner on the same layouts (``runs/excerpts/port_paths_func_typ.txt``), since the sign-off run covers the slow and fast corners only. From ``core_clk``, the partitions' registers arrive at 4.329 to 4.629 ns at the slow corner, and the core skew over all four instances and every SRAM is 0.345 ns against the specification's 0.6 ns (``make own-clock-report``).
+The flat figures count from the output of the top's buffer that drives ``clk``, so they include the route to the pin and the real slew there, and lie about 0.1 ns above the view at the slow corner. The four instances agree within 0.002 ns. The typical row's flat figures come from a run of the port path report at that corner on the same layouts (``runs/excerpts/0bef97e/port_paths_func_typ.txt``), since the sign-off run covers the slow and fast corners only. From ``core_clk``, the partitions' registers arrive at 4.329 to 4.629 ns at the slow corner, and the core skew over all four instances and every SRAM is 0.345 ns against the specification's 0.6 ns (``make own-clock-report``).
 
 Pins and supplies
 -----------------

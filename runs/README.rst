@@ -136,7 +136,37 @@ Each row is a run that decided something. Setup figures are the worst slack at t
      - 0, DRC and LVS pass
      - 258,459
      - mirror_drive_clock_power, mirror_drive_rebuilds, release_1.1
+   * - ECO, the write-data flops' fifth leaf on the clock gate's output (development build)
+     - mirror_drive_eco
+     - GDS
+     - +0.228 (flow)
+     - 0
+     - +0.197 / +0.072 (flow)
+     - 0
+     - 0, not run
+     - 264,888
+     - mirror_drive_eco
+   * - ECO, new flops shared out over the chains with no buffer on long hops (development build)
+     - mirror_drive_eco
+     - ECO stage, stopped on an upsized start cell
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mirror_drive_eco
+   * - ECO, channel park (commit 0b3e70f, release 1.2)
+     - mirror_drive_eco
+     - GDS, whole sign-off and release runs
+     - +0.219 (flat)
+     - 0
+     - +0.135 / +0.032 (flat)
+     - 0
+     - 0, DRC and LVS pass
+     - 264,893
+     - mirror_drive_eco, release_1.2
 
 The first clean run failed sign-off on one SRAM output's load (64.08 fF against 64 fF). The run of 52c68ce gave SIGNOFF PASS, but a fresh build of that commit stopped in the flow, and the builds of 4220941 and 2a6fdd6 stopped at the hold stage's margin and failed on four open nets. The run of record, of ede03e7, gave SIGNOFF PASS on both levels and on their release runs (``signoff_clean``).
 
-The files in ``excerpts/`` come from the release 1.1 run of record, commit 0bef97e. ``scripts/write_excerpts.sh`` wrote all of them from that run's build and saved logs, the typical-corner port path file from a run of ``make own-port-paths`` at that corner on the same build. ``excerpts/ede03e7/`` keeps the files of the release 1.0 run of record, whose full build and kit paths were rewritten afterwards by the same rule that the script now applies (relative to the checkout, ``build/`` and ``$PDK_ROOT``). ``excerpts/c48d20b/`` keeps the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images`` from the final layouts' pictures of the release 1.1 run.
+The files in ``excerpts/`` come from the release 1.2 run of record, commit 0b3e70f, and give the release 1.1 top's own checks and every level's sign-off, release and hand-off lines. ``excerpts/mirror_drive_eco/`` holds the release 1.2 top's clock, flat timing and port path reports of the same run. ``scripts/write_excerpts.sh`` wrote all of them from that run's build and saved logs. ``excerpts/0bef97e/`` keeps the files of the release 1.1 run of record, ``excerpts/ede03e7/`` those of release 1.0, whose full build and kit paths were rewritten afterwards by the rule that the script now applies (relative to the checkout, ``build/`` and ``$PDK_ROOT``), and ``excerpts/c48d20b/`` the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images`` from the final layouts' pictures of the release 1.2 run.

@@ -14,19 +14,19 @@ What was run
      - Result
    * - ``make signoff``, ``THREADS=8`` (the top's flow at its own six threads, the own checks at three)
      - fresh clone of 0bef97e, empty ``build/``
-     - SIGNOFF PASS on ``lane_quad`` (30 checks) and ``mirror_drive`` (31 checks, ``levels``, ``record`` and ``goals`` included), every own check passed (``runs/excerpts/signoff_*.txt``, ``runs/excerpts/own_checks.txt``)
+     - SIGNOFF PASS on ``lane_quad`` (30 checks) and ``mirror_drive`` (31 checks, ``levels``, ``record`` and ``goals`` included), every own check passed (``runs/excerpts/0bef97e/signoff_*.txt``, ``runs/excerpts/0bef97e/own_checks.txt``)
    * - ``signoff run --release signoff/lane_quad.toml``, ``-j 4``
      - the same clone and build
-     - SIGNOFF PASS, 30 checks (``runs/excerpts/release_lane_quad.txt``)
+     - SIGNOFF PASS, 30 checks (``runs/excerpts/0bef97e/release_lane_quad.txt``)
    * - ``signoff run --release signoff/mirror_drive.toml``, ``-j 6``
      - the same clone and build
-     - SIGNOFF PASS, 31 checks (``runs/excerpts/release_mirror_drive.txt``)
+     - SIGNOFF PASS, 31 checks (``runs/excerpts/0bef97e/release_mirror_drive.txt``)
    * - ``make handoff``
      - the same clone and build, after the release runs
-     - ``PASS handoff: 31 files, 144.0 MB in build/handoff, commit 0bef97e (clean)`` in under 2 minutes, the top's views and the stand-alone SDC written on the run's layouts (``runs/excerpts/handoff_manifest.txt``)
+     - ``PASS handoff: 31 files, 144.0 MB in build/handoff, commit 0bef97e (clean)`` in under 2 minutes, the top's views and the stand-alone SDC written on the run's layouts (``runs/excerpts/0bef97e/handoff_manifest.txt``)
    * - ``make own-port-paths`` at the typical corner
      - the same build
-     - the typical row of the integration notes (``runs/excerpts/port_paths_func_typ.txt``)
+     - the typical row of the integration notes (``runs/excerpts/0bef97e/port_paths_func_typ.txt``)
    * - ``.ci/run`` (``make ci``), empty ``HOME``
      - fresh clone of 0bef97e
      - ``ci: all checks passed`` in 11 minutes 40 seconds

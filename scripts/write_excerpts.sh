@@ -2,12 +2,14 @@
 # Run excerpts
 #
 # scripts/write_excerpts.sh BUILD OUT [NAME=LOG[@LEVEL|@own] ...], from the repository root
+# OWN_CHECKS names another top's own-check folder, such as build/own_checks/mirror_drive_eco.
 
 set -eu
 build=$1
 out=$2
 shift 2
-own=$build/own_checks
+own=${OWN_CHECKS:-$build/own_checks}
+shown_own=${own#"$build"/}
 mkdir -p "$out"
 written=()
 
@@ -20,7 +22,7 @@ fail() {
 for corner in slow typ fast; do
   file=$own/clock_report/$corner.txt
   [ -s "$file" ] || fail "$file is missing"
-  { echo "Written by scripts/write_excerpts.sh from own_checks/clock_report/$corner.txt"; cat "$file"; } > "$out/clock_$corner.txt"
+  { echo "Written by scripts/write_excerpts.sh from $shown_own/clock_report/$corner.txt"; cat "$file"; } > "$out/clock_$corner.txt"
   written+=("$out/clock_$corner.txt")
 done
 
@@ -30,7 +32,7 @@ for mode in func shift; do
     summary=$own/flat_timing/${mode}_$corner.txt
     [ -s "$summary" ] || fail "$summary is missing"
     {
-      echo "Written by scripts/write_excerpts.sh from own_checks/flat_timing/${mode}_$corner.*"
+      echo "Written by scripts/write_excerpts.sh from $shown_own/flat_timing/${mode}_$corner.*"
       cat "$summary"
       for kind in setup hold; do
         paths=$own/flat_timing/${mode}_$corner.${kind}_paths.txt
@@ -52,7 +54,7 @@ done
 # Copy the port path summaries of each instance
 for file in "$own"/port_paths/*_{slow,fast}.txt; do
   [ -s "$file" ] || fail "$file is missing"
-  { echo "Written by scripts/write_excerpts.sh from own_checks/port_paths/$(basename "$file")"; cat "$file"; } \
+  { echo "Written by scripts/write_excerpts.sh from $shown_own/port_paths/$(basename "$file")"; cat "$file"; } \
     > "$out/port_paths_$(basename "$file")"
   written+=("$out/port_paths_$(basename "$file")")
 done

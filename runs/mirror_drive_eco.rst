@@ -1,0 +1,171 @@
+Channel park ECO
+================
+
+Release 1.2 adds the ``CHANNEL_PARK`` register at 0x038 and reads ``ID`` as 0x4D440002 (interface specification, section Channel park). It was made as an ECO on the routed release 1.1 top, as ``doc/eco.rst`` plans it. The figures below come from the development build of the release commit (``build/mirror_drive_eco`` on a copy of the release 1.1 build), whose databases the run of record rebuilt byte for byte (``runs/release_1.2.rst``).
+
+The change
+----------
+
+``eco/rtl.patch`` changes five files of ``rtl/``: the register bank holds the register and answers reads of it, the control unit and the top pass it to each row's ``code_output``, which copies its four bits when ``field_go`` is high and selects 2048 ahead of the DAC code registers, and the AHB slave maps index 14. ``eco/tb.patch`` adds the bench run ``channel_park``, which runs the register test first, moves the register test's unmapped probe from 0x038 to 0x044 and expects the new ``ID``. ``make eco-sources`` applies both to copies of ``rtl/`` and ``tb/`` in ``build/eco``. The frozen RTL, bench and layout scripts are unchanged, and ``make`` rebuilds the release 1.1 top's database with MD5 7ec24ee9 (``runs/release_1.2.rst``).
+
+Synthesis of the patched RTL gives 6,599 cells against 6,322 (release 1.1), an estimate of 277 cells and a budget of 415. The first patch left the AHB slave's map at index 13, so the register could not be reached from the bus. The review found it on the RTL and the patched bench on its first run (review row E1). The fix moved the estimate from 309 to 277 cells, because synthesis no longer kept a register that nothing could write.
+
+Cells added
+-----------
+
+The sign-off command counts 372 cells added, 0 removed, 0 resized and 0 moved, with 819 nets rerouted. It leaves fill cells out, and the 23 antenna diodes, which the netlist lists, are not counted either. By kind, from the two final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Masters
+   * - code forcing
+     - 192
+     - ``nor2b_1`` (176), ``or2_1`` (16)
+   * - read path of ``CHANNEL_PARK`` and ``ID``
+     - 18
+     - ``a21o_1`` (16), ``nor2b_1``, ``or2_1``
+   * - ``CHANNEL_PARK`` flip-flops and multiplexers
+     - 32
+     - ``sdfrbpq_2`` (16, upsized by the repair), ``mux2_1`` (16)
+   * - park copy flip-flops and multiplexers
+     - 32
+     - ``sdfrbpq_1`` (16), ``mux2_1`` (16)
+   * - buffers carrying each copy to its twelve gates
+     - 32
+     - ``buf_2``
+   * - held write data, bits 15 to 11
+     - 5
+     - ``sdfrbpq_1``
+   * - address and write decode
+     - 6
+     - ``nand2b_1``, ``inv_1``, ``and4_1`` (2), ``nor4_1``, ``xor2_1``
+   * - buffers of the write strobe, the read select and ``field_go``
+     - 9
+     - ``buf_2``
+   * - buffers of long first scan hops
+     - 4
+     - ``buf_2``
+   * - clock leaf buffer of the write-data gate
+     - 1
+     - ``buf_8``
+   * - slew and load repair of the new nets
+     - 32
+     - ``buf_1``, ``buf_8``
+   * - hold repair
+     - 9
+     - ``dlygate4sd3_1``
+   * - antenna diodes (not counted by the sign-off command)
+     - 23
+     - ``antennanp``
+
+Scan chains
+-----------
+
+The 32 core flip-flops were shared out over the top's four core chains and the five write-data flip-flops joined the fabric chain. The scan shift check on the final netlist traced and shifted every chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in`` bit)
+     - Domain
+     - Release 1.1
+     - Release 1.2
+   * - 16
+     - core
+     - 405
+     - 414
+   * - 17
+     - core
+     - 406
+     - 413
+   * - 18
+     - core
+     - 405
+     - 413
+   * - 19
+     - core
+     - 405
+     - 413
+   * - 20
+     - link
+     - 178
+     - 178
+   * - 21
+     - fabric
+     - 388
+     - 393
+
+The first build that shared the flip-flops out stopped at the ECO stage's check of the start's cells, because the repair had upsized ``lk_data[108]_reg``, whose Q drove a new first hop from a row of the partitions down to a ``CHANNEL_PARK`` flip-flop in the south band. Hops longer than 100 um now start at a buffer beside the existing flip-flop.
+
+.. code-block:: text
+
+   ECO: start cell lk_data\[108\]_reg changed
+   Error: park.tcl, 581 ECO: 1 cells of the start were removed, resized or moved
+
+Clock tree
+----------
+
+The new core flip-flops hang on existing free-running core leaves. The gate that clocks the held write data had no leaf with room for five more, so a fifth leaf buffer was added. Its first place, on the gate's output, skipped the gate's delay buffers, and the flow's report of that build gave the fabric clock 0.985 ns of skew at the slow corner. On the net of bit 10's leaf buffer it gives 0.107 ns.
+
+Before and after
+----------------
+
+Release 1.1 figures are those of its run of record (``runs/release_1.1.rst``). The flat figures are the own checks' (``make own-checks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - flat setup, ``func``, slow
+     - +0.365 ns
+     - +0.219 ns
+   * - flat setup, ``shift``, slow
+     - +4.353 ns
+     - +3.952 ns
+   * - flat hold, slow / fast (fast inside the partition)
+     - +0.135 / +0.032 ns
+     - +0.135 / +0.032 ns
+   * - hold on ``lk_*`` and ``cd_*`` paths, fast
+     - +0.079 ns
+     - +0.090 ns
+   * - sign-off setup / hold
+     - +0.396 / +0.072 ns
+     - +0.318 / +0.076 ns
+   * - core insertion, slow
+     - 4.629 ns
+     - 4.629 ns
+   * - core skew, slow / fast
+     - 0.345 / 0.187 ns
+     - 0.323 / 0.186 ns
+   * - the top's own leaf spread, slow
+     - 0.216 ns
+     - 0.223 ns
+   * - fabric skew, slow
+     - 0.090 ns
+     - 0.107 ns
+   * - hold buffers over both levels
+     - 2.42%
+     - 2.42%
+   * - clock power / top power, typical, ``workload``
+     - 4.200 / 13.12 mW
+     - 4.278 / 13.34 mW
+   * - strict antenna deck, worst of the standing gates
+     - 209.1
+     - 209.1
+   * - cell area (sign-off)
+     - 258,459 um2
+     - 264,890 um2
+
+The worst core setup path moved from ``u_bist.u_march.mismatch[34]_reg`` (+0.365 ns, unchanged) to ``lk_data[37]_reg`` (+0.219 ns). Its start, ``beat_valid_reg``, drives a long net whose extracted load rose from 0.183 to 0.215 pF. That adds 0.115 ns at its output and slows the next stages by its slew, so the path arrives 0.244 ns later. No pin of that net was touched, so the load is taken to be coupling to the ECO's new wires nearby. That was not traced further.
+
+What was run and what was not
+-----------------------------
+
+Run on the development build, each passing: the ECO's stages, an earlier version of them twice from the same start at eight threads with byte-identical databases, and the release version again in the run of record with a database byte-identical to this build's; ``signoff run`` on ``signoff/mirror_drive_eco.toml`` (31 checks passed and ``record`` failed for want of a row, then ``--record``); every own check of the top on the ECO (``make own-checks-mirror_drive_eco``); the ECO's views with ``check_abstract.tcl`` and the comparison of both tops' LEF pins. Mutants on the ECO's configuration: 28 of 30 caught and 19 of 20 in control logic, coverage 98.5% of lines and 98.3% of branches.
+
+Not run: the kit's density rules and fill, as for release 1.1.

@@ -2,61 +2,68 @@
 
 The mirror-drive chip loads one 128 x 128 tile of a DUV mask writer's spatial light modulator. It receives the tile from the rasterizer as 8-bit gray pixels on a 16-bit forwarded-clock stream, keeps it in a ping-pong field buffer of eight two-port SRAMs and, on each laser flash, sends the field to 16 load DACs as 12-bit deflection codes: 16 codes a cycle at 100 MHz, a field of 16,384 mirrors in 1,024 cycles. Each lane blends its pixel with a stitch weight, applies its mirror's correction polynomial from a calibration SRAM, and clamps and parks the result. The design is built in IHP SG13G2 as a top, `mirror_drive`, and a hardened partition, `lane_quad` (four lanes and two calibration SRAMs), placed four times.
 
-![The routed top with its four partitions](runs/images/mirror_drive_routed.png)
+![The routed release 1.2 top with its four partitions](runs/images/mirror_drive_eco_routed.png)
 
 ## Releases
 
-Release 1.1 is commit 0bef97e. It lowers the power of the top's clock trees from 8.97 to 4.20 mW with every clock figure held, adds stand-alone SDC files and the top's LEF and Liberty to the hand-off, and makes two builds of one commit give the same layout. Its run of record was one `make signoff` from an empty `build/` in a fresh clone of that commit (`THREADS=8`), which gave SIGNOFF PASS on `lane_quad` (30 checks) and on `mirror_drive` (31 checks, `levels`, `record` and the clock power goal included) with every own sign-off script passing, then `signoff run --release` on both levels, SIGNOFF PASS, and `make handoff` on the same build (`runs/release_1.1.rst`). Every figure below comes from that run. Later commits change only documents, run records, the excerpt writer and the make help text.
+Release 1.2 is commit 0b3e70f. It adds the `CHANNEL_PARK` register (offset 0x038), which holds a DAC channel's mirrors flat without a reload of the calibration, and reads `ID` as 0x4D440002. It was made as an ECO on the release 1.1 top's final database (`doc/eco.rst`, `runs/mirror_drive_eco.rst`): 372 cells added, none moved or removed, the pins, outline and every placed cell of release 1.1 kept. Its top is `mirror_drive_eco`, built in `build/mirror_drive_eco` from the patches in `eco/`, while `make` still builds the release 1.1 top byte for byte. Both tops' abstracts now have the northeast keep-out as a notch. Its run of record was one `make signoff` from an empty `build/` in a fresh clone of that commit, then `signoff run --release` on all three configurations and `make handoff` on the same build (`runs/release_1.2.rst`).
 
-Release 1.0 is commit ede03e7, with the figures recorded in `runs/release_1.0.rst`. A `make handoff` of ede03e7 from an empty `build/` passed when it was released. It was not built again for release 1.1.
+Release 1.1 is commit 0bef97e, `ID` 0x4D440001. It lowers the power of the top's clock trees from 8.97 to 4.20 mW with every clock figure held, adds stand-alone SDC files and the top's LEF and Liberty to the hand-off, and makes two builds of one commit give the same layout (`runs/release_1.1.rst`). Release 1.2 leaves its top as it was, apart from the abstract.
+
+Release 1.0 is commit ede03e7, with the figures recorded in `runs/release_1.0.rst`. It was not built again for later releases.
 
 ## Targets and results
 
 Slow corner is 1.08 V, 125 C with 5% OCV and maximum RC. Fast is 1.32 V, -40 C with minimum RC. The flat figures read both levels' routed netlists, with each partition instance's SPEF read by its path (`make own-checks`). They use the kit's Liberty, as the flow does. The sign-off command reads an older copy of the cells' Liberty and gives the top 0.03 ns more setup slack.
 
-| Target (the specification's) | Limit | Measured, release 1.1 (0bef97e) | Run |
-|---|---|---|---|
-| Setup, flat, all modes, slow | 0 ns or more | +0.365 ns (`func`), +4.353 ns (`shift`) | flat timing |
-| Hold, flat, all modes, slow and fast | 0 ns or more | +0.032 ns (fast, inside the partition), +0.135 ns (slow) | flat timing |
-| Hold on every `lk_*` and `cd_*` path of the four instances | 0 ns or more | +0.079 ns (fast), +0.413 ns (slow) | port paths |
-| Core insertion to any flop or SRAM clock pin | 5.1 ns or less | 4.629 ns (slow) | clock report |
-| Core skew over all four instances and every SRAM | 0.6 ns or less | 0.345 ns (slow), 0.187 ns (fast); the top's own 0.216 ns | clock report |
-| Link insertion from `ts_clk` | 3.5 ns or less | 2.627 ns (slow) | clock report |
-| Hold buffers over both levels | under 10% of standard-cell area | 2.42% | hold share |
-| Static IR drop, top and partition | 3% shared, 2.0% and 1.0% | 0.115% and 0.017% | sign-off `ir` |
-| Buffer read to code | 13 cycles or less | 11 | bench, `workload` |
-| Top clock power, typical, `workload` (the project's goal) | 5.0 mW or less | 4.20 mW, of 13.12 mW for the top | sign-off `power` and `goals` |
-| Whole sign-off, `lane_quad` | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | `make signoff` |
-| Whole sign-off, `mirror_drive` | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | `make signoff` |
+| Target (the specification's) | Limit | Release 1.2 (0b3e70f) | Release 1.1 (0bef97e) | Run |
+|---|---|---|---|---|
+| Setup, flat, all modes, slow | 0 ns or more | +0.219 ns (`func`), +3.952 ns (`shift`) | +0.365 ns, +4.353 ns | flat timing |
+| Hold, flat, all modes, slow and fast | 0 ns or more | +0.032 ns (fast, inside the partition), +0.135 ns (slow) | +0.032 ns, +0.135 ns | flat timing |
+| Hold on every `lk_*` and `cd_*` path of the four instances | 0 ns or more | +0.090 ns (fast) | +0.079 ns | port paths |
+| Core insertion to any flop or SRAM clock pin | 5.1 ns or less | 4.629 ns (slow) | 4.629 ns | clock report |
+| Core skew over all four instances and every SRAM | 0.6 ns or less | 0.323 ns (slow), 0.186 ns (fast); the top's own 0.223 ns | 0.345 ns, 0.187 ns; 0.216 ns | clock report |
+| Link insertion from `ts_clk` | 3.5 ns or less | 2.628 ns (slow) | 2.627 ns | clock report |
+| Hold buffers over both levels | under 10% of standard-cell area | 2.42% | 2.42% | hold share |
+| Static IR drop, top and partition | 3% shared, 2.0% and 1.0% | 0.115% and 0.017% | 0.115% and 0.017% | sign-off `ir` |
+| Buffer read to code | 13 cycles or less | 11 | 11 | bench, `workload` |
+| Top clock power, typical, `workload` (the project's goal) | 5.0 mW or less | 4.28 mW, of 13.34 mW for the top | 4.20 mW, of 13.12 mW | sign-off `power` and `goals` |
+| ECO size (the project's goals) | 0 moved or removed, 415 added at most | 0 moved, 0 removed, 372 added | - | sign-off `frozen` and `goals` |
+| Whole sign-off, `lane_quad` | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | the same | `make signoff` |
+| Whole sign-off, `mirror_drive` (release 1.1 top) | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | the same | `make signoff` |
+| Whole sign-off, `mirror_drive_eco` (release 1.2 top) | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | - | `make signoff` |
 
-Every clock figure holds at all four placements of the partition: each instance's registers arrive at 4.329 to 4.629 ns from `core_clk` at the slow corner, with 0.203 ns of skew inside each (`runs/excerpts/clock_slow.txt`). The partition's clock tree takes 0.608 mW of its 1.478 mW.
+Every clock figure holds at all four placements of the partition: in release 1.2 each instance's registers arrive at 4.533 to 4.629 ns at their latest from `core_clk` at the slow corner, with 0.203 ns of skew inside each (`runs/excerpts/clock_slow.txt`). The partition's clock tree takes 0.608 mW of its 1.478 mW.
 
 ## What is open
 
-These stand in release 1.1, each with its figure:
+These stand in release 1.2, each with its figure:
 
-- Flat fast hold is +0.032 ns, inside the partition (`u_quad<k>/g_ram[1]` data inputs), which is the partition's own margin. The top's own paths hold +0.101 ns after the final hold stage. The sign-off command, reading the partition through its timing view, gives the top +0.072 ns.
-- The core insertion is 4.629 ns, 0.47 ns under its limit, 0.47 ns more than in release 1.0, because the lower-power tree uses smaller buffers (`runs/mirror_drive_clock_power.rst`).
-- The top's own clock leaves spread 0.216 ns against the plan's 0.15 ns share. The overall skew is within the specification.
-- The flow and the own checks read the kit's cell Liberty (revision 0.1.4), and the sign-off command reads the copy in the flow scripts' platform (0.1.3). The own flat figures are the more pessimistic (flat setup +0.365 ns, the sign-off command's +0.396 ns). The stand-alone SDC files resolve the port budgets as the sign-off command does, with its copy.
-- The strict antenna deck leaves four gates of the top at ratios of 203.4 and 209.1, under the 220 that may stand.
-- The top's timing views leave out the 5% derate, and their `max_clock_tree_path` of `core_clk` leaves out the partitions' trees (integration notes). The top's LEF obstructs the whole die on every routing layer.
-- Five mutants survive the benches (three at the top, two in the partition's BIST engine). A directed test was tried for each at the top's ports, and none shows them there (`runs/mirror_drive_signoff.rst`, `runs/lane_quad_signoff.rst`). The partition's own bench (`tb/lane_quad_tb.sv`) catches three more, but as an extra bench it does not count at a release, where the partition's figure stays 29 of 30 and 16 of 20.
-- The kit's DRC ran without the density rules, no fill is drawn, and the SRAMs are black boxes to DRC and LVS. The release runs leave out the kit's extra DRC rules, as the sign-off command does above 10,000 cells; the run of record's `drc` ran them and passed.
+- Flat fast hold is +0.032 ns, inside the partition (`u_quad<k>/g_ram[1]` data inputs), which is the partition's own margin. The sign-off command, reading the partition through its timing view, gives the release 1.2 top +0.076 ns and the release 1.1 top +0.072 ns.
+- The ECO took flat setup from +0.365 to +0.219 ns. The worst path starts at `beat_valid_reg`, whose net no ECO pin touches but whose extracted load rose by 32 fF, taken to be coupling to the ECO's new wires (`runs/mirror_drive_eco.rst`).
+- The core insertion is 4.629 ns, 0.47 ns under its limit, because the lower-power tree of release 1.1 uses smaller buffers (`runs/mirror_drive_clock_power.rst`).
+- The top's own clock leaves spread 0.223 ns (0.216 ns in release 1.1) against the plan's 0.15 ns share. The overall skew is within the specification.
+- A core reset sets every DAC code to 0, parked channels included, so a park does not hold a channel flat through a core reset (interface specification).
+- The flow and the own checks read the kit's cell Liberty (revision 0.1.4), and the sign-off command reads the copy in the flow scripts' platform (0.1.3). The own flat figures are the more pessimistic (flat setup +0.219 ns, the sign-off command's +0.318 ns on the release 1.2 top). The stand-alone SDC files resolve the port budgets as the sign-off command does, with its copy.
+- The strict antenna deck leaves four gates of each top at ratios of 203.4 and 209.1, under the 220 that may stand.
+- The top's timing views leave out the 5% derate, and their `max_clock_tree_path` of `core_clk` leaves out the partitions' trees (integration notes).
+- Five mutants survive the benches (three at the top, the same three on the ECO's configuration, and two in the partition's BIST engine). A directed test was tried for each at the top's ports, and none shows them there (`runs/mirror_drive_signoff.rst`, `runs/lane_quad_signoff.rst`). The partition's own bench (`tb/lane_quad_tb.sv`) catches three more, but as an extra bench it does not count at a release, where the partition's figure stays 29 of 30 and 16 of 20.
+- The kit's DRC ran without the density rules, no fill is drawn, and the SRAMs are black boxes to DRC and LVS. The release runs leave out the kit's extra DRC rules, as the sign-off command does above 10,000 cells.
+- The ECO's configuration runs `channel_park` in place of `registers`, since the sign-off command allows twelve bench runs. `channel_park` runs the whole register test first.
 
 `signoff/pending` is empty.
 
-RTL freeze was declared at commit a82488f. One RTL change followed, for a failing test: `rtl/ahb_slave.sv` at commit ba0d513 answers a CAL_DATA write two edges after taking it, so that a core reset that fell before the take gives ERROR (bench run `cal_reset`).
+RTL freeze was declared at commit a82488f. One RTL change followed, for a failing test: `rtl/ahb_slave.sv` at commit ba0d513 answers a CAL_DATA write two edges after taking it, so that a core reset that fell before the take gives ERROR (bench run `cal_reset`). The release 1.2 change is a patch in `eco/`, and `rtl/` and `tb/` stay as frozen.
 
 ## Getting started
 
 You need the tools listed below on the `PATH` and the IHP SG13G2 PDK in `$PDK_ROOT`. Clone the repository and run, from its root:
 
-    make ci          # the CI checks, about 10 minutes on 15 cores
-    make handoff     # both levels to their hand-off views in build/handoff/
-    make signoff     # both levels to GDS, the sign-off command on each, and the own checks
+    make ci          # the CI checks, about 13 minutes on 15 cores
+    make handoff     # both levels and the ECO to their hand-off views in build/handoff/
+    make signoff     # both levels and the ECO to GDS, the sign-off command on each, and the own checks
 
-`make signoff` took 80 minutes from an empty `build/` with 8 threads on 15 cores (release 1.1), and `make handoff` after it under 2 minutes. A `make handoff` alone from an empty `build/` took 52 minutes with 3 threads at release 1.0. `make handoff` builds the same stages, so after one of them the other only finishes its own part. Each flow stage saves a database under `build/<level>/` and reruns only when the content of its inputs changes. `build/` is a scratch folder, and nothing in it is committed.
+`make signoff` took 67 minutes from an empty `build/` with 8 threads on 15 cores for both levels and the ECO (release 1.2), and `make handoff` after it about 2 minutes. A `make handoff` alone from an empty `build/` took 52 minutes with 3 threads at release 1.0. `make handoff` builds the same stages, so after one of them the other only finishes its own part. Each flow stage saves a database under `build/<level>/` and reruns only when the content of its inputs changes. `build/` is a scratch folder, and nothing in it is committed.
 
 ## Test command
 
@@ -66,7 +73,7 @@ CI runs it through `.ci/run`, which installs the Debian packages that it uses. I
 
 ## Hand-off
 
-`make handoff` writes every hand-off view of both levels into `build/handoff/`, with `MANIFEST.txt` (size and SHA-256 of each file, the commit, the tool versions) and `SHA256SUMS`. It fails if any view is missing or empty.
+`make handoff` writes every hand-off view of both levels and of the release 1.2 top into `build/handoff/`, and checks that both tops' LEF pins are equal, with `MANIFEST.txt` (size and SHA-256 of each file, the commit, the tool versions) and `SHA256SUMS`. It fails if any view is missing or empty.
 
 | Level | Views |
 |---|---|
