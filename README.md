@@ -14,7 +14,7 @@ Release 1.0 is commit ede03e7, with the figures recorded in `runs/release_1.0.rs
 
 ## Targets and results
 
-Slow corner is 1.08 V, 125 C with 5% OCV and maximum RC. Fast is 1.32 V, -40 C with minimum RC. The flat figures read both levels' routed netlists, with each partition instance's SPEF read by its path (`make own-checks`). They use the kit's Liberty, as the flow does. The sign-off command reads an older copy of the cells' Liberty and gives the top 0.03 ns more setup slack.
+Slow corner is 1.08 V, 125 C with 5% OCV and maximum RC. Fast is 1.32 V, -40 C with minimum RC. The flat figures read both levels' routed netlists, with each partition instance's SPEF read by its path (`make own-checks`). They use the kit's Liberty, as the flow does. The sign-off command reads an older copy of the cells' Liberty and gives the tops more setup slack (+0.396 ns for release 1.1, +0.318 ns for release 1.2).
 
 | Target (the specification's) | Limit | Release 1.2 (0b3e70f) | Release 1.1 (0bef97e) | Run |
 |---|---|---|---|---|
@@ -33,7 +33,7 @@ Slow corner is 1.08 V, 125 C with 5% OCV and maximum RC. Fast is 1.32 V, -40 C w
 | Whole sign-off, `mirror_drive` (release 1.1 top) | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | the same | `make signoff` |
 | Whole sign-off, `mirror_drive_eco` (release 1.2 top) | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | - | `make signoff` |
 
-Every clock figure holds at all four placements of the partition: in release 1.2 each instance's registers arrive at 4.533 to 4.629 ns at their latest from `core_clk` at the slow corner, with 0.203 ns of skew inside each (`runs/excerpts/clock_slow.txt`). The partition's clock tree takes 0.608 mW of its 1.478 mW.
+Every clock figure holds at all four placements of the partition: in release 1.2 each instance's registers arrive at 4.533 to 4.629 ns at their latest from `core_clk` at the slow corner, with 0.203 ns of skew inside each (`runs/excerpts/mirror_drive_eco/clock_slow.txt`). The partition's clock tree takes 0.608 mW of its 1.478 mW (release 1.1, the same partition).
 
 ## What is open
 
