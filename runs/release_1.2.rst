@@ -22,8 +22,8 @@ What was run
      - the same clone and build, after the release runs
      - ``PASS handoff: 46 files, 250.0 MB in build/handoff, commit 0b3e70f (clean)`` in 2 minutes, both tops' abstracts passing ``check_abstract.tcl`` and their LEF pins equal (``PASS lef_pins_equal: 377 pins with 499 shapes``), ``runs/excerpts/handoff_manifest.txt``
    * - ``.ci/run`` (``make ci``), empty ``HOME``
-     - fresh clone of 34d6b8b, whose CI inputs equal the release commit's apart from ``runs/signoff.csv``
-     - ``ci: all checks passed`` in 12 minutes 46 seconds
+     - fresh clones of 0b3e70f and of the earlier 34d6b8b
+     - ``ci: all checks passed`` in 11 minutes 27 seconds and in 12 minutes 46 seconds
 
 .. code-block:: text
 
