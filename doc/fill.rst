@@ -39,7 +39,35 @@ The fill stage therefore swaps each 4-site fill cell for a 4-site decap cell, an
 Fill shapes
 -----------
 
-The metals are filled in the database by the flow's density fill (OpenROAD's ``density_fill``) with the platform's fill rules (``platforms/ihp-sg13g2/fill.json`` of the flow scripts), after the decap swap. Its rectangles are 2 x 5 um on Metal1 to Metal5, in the layer's preferred direction, and 10 x 5 um on TopMetal1 and TopMetal2. They keep 1.2 um from each other (3 um on the top metals) and 1 um from every wire, pin, via and obstruction (4.9 um on the top metals), so a wire that ends on a pin always has 1 um of room. The stage then removes the fill that the plan keeps out, as the table below gives, and the GDS carries the database's fill on datatype 22 of each layer, flat in the level's top cell.
+The metals are filled in the database by the flow's density fill (OpenROAD's ``density_fill``) with the project's own fill rules, ``flow/fill_rules.json``, after the decap swap. The figures come from the kit's layout rules (SG13G2 Layout Rules, the sections Metal(n):filler, TopMetal1:filler and TopMetal2:filler), as the kit's KLayout decks apply them in the sign-off command's ``drc``: a Metal1 to Metal5 fill shape is 5.0 um wide at most (MnFil.a2) and keeps 0.42 um from drawn metal of its layer (MnFil.c), both in the main rules, and it is 1.0 um wide at least (MnFil.a1) and keeps 0.42 um from other fill (MnFil.b), in the extra rules, which the sign-off command runs on the top outside a release (the logs of the release 1.3 run of record list each of these rules as run). The rule figures file of the kit's main deck also holds 2.0 um and 0.6 um for the smallest width and the space between fill shapes, but no deck that the sign-off command runs applies these two. TopMetal1 and TopMetal2 fill is 5 um wide at least and 10 um at most, and keeps 3 um from other fill and from drawn metal.
+
+The density fill tiles each free area of a layer, that is the layer less its drawn shapes grown by the room to other shapes, with the first shape of the layer's list on a fixed pitch from the area's lower-left corner and keeps whole shapes only. It then takes the area left, less the placed shapes grown by the space between fill shapes, and tiles it with the next shape, and so on down the list. Each shape's longer side lies in the layer's preferred direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes, in order (um)
+     - Between fill shapes
+     - To other shapes
+     - Reason
+   * - Metal2 to Metal5
+     - 3 x 5, 2 x 5, 1.5 x 5, 1 x 5, 1 x 2
+     - 1.2 um
+     - 0.42 um (MnFil.c)
+     - the routes leave gaps between wires a few tracks wide; a shape of the kit's smallest width, 1 um, fills a gap of 1.84 um between two wires, and the list steps down so that each gap takes the widest shape that fits, and 1 x 2 fills the short pockets between line ends and vias
+   * - Metal1
+     - 2 x 5
+     - 1.2 um
+     - 1.0 um
+     - the cells' abstracts hold no obstruction for their inner Metal1, which the GDS draws, so Metal1 fill keeps the wider room; Metal1 meets its density from the rows' cells and decaps
+   * - TopMetal1, TopMetal2
+     - 5 x 10
+     - 3.0 um (TMnFil.b)
+     - 4.9 um
+     - both layers meet their 25% with margin from the supply grid and this fill, so the fill keeps clear of the straps by more than the kit's 3 um
+
+The space between fill shapes sets the highest density. An open area takes 3 x 5 um shapes on a pitch of 4.2 x 6.2 um, 57.6% of its area, under the kit's 75% for a window and 60% for a layer, since a window or a layer also holds routed areas with less. Between routes the shapes line up along the gap at a pitch of 6.2 um, 81% of the gap's length. A 1 um shape needs 1.84 um between two wires (1 um of fill and 0.42 um on each side). The density fill also trims each free area by the space between fill shapes where another free area lies within it, and the free area beyond a wire of 0.2 um lies 1.04 um away, so in a bus of wires the smallest gap that takes a shape is 2.16 um. This was measured with the density fill on a small test layout of Metal2 wires 60 um long: gaps of 1.84 um took no shape between wires that had free area beyond them and ten shapes where dense wires walled them in, and gaps of 2.16 um took ten. The platform's 2 x 5 um shapes at 1.0 um of room, which release 1.3 used, need a gap of 4.0 um or more. A via's enclosure and a wire's end count as drawn metal, and the room is grown as a square, so a shape keeps 0.42 um from a line end and from a via's metal in every direction. The stage then removes the fill that the plan keeps out, as the table below gives, and the GDS carries the database's fill on datatype 22 of each layer, flat in the level's top cell.
 
 Activ and GatPoly are filled by the kit's own fill script (``filler.py`` with the kit's fill macro for these layers, read where the kit installs it), because the flow's density fill covers the metals only. The script fills inside a seal ring, so it runs on a light copy of the level that holds only a ring around the die and the kit's no-fill layers (datatype 23) over every instance and the keep-out. Its squares of 3.4 um on a 5 um pitch (and GatPoly bars of 5 x 1.4 um) are then copied, flat, into the level's top cell.
 
@@ -72,7 +100,7 @@ Activ and GatPoly are filled by the kit's own fill script (``filler.py`` with th
      - the SRAMs' abstracts obstruct these layers only in part, and their layout reaches 0.225 um past the abstract
    * - each port pin, grown by 1 um
      - the pin's layer
-     - kept by the fill rules' 1 um from any shape
+     - the chip's wire to the pin needs room; the stage removes the fill there
 
 Clock nets and the nets of every path with less than 1.0 ns of setup slack at the slow corner (read from the final stage's parasitics, one worst path to each endpoint) keep more room. Fill is removed within 2 um of their shapes on the same layer and within 1 um of their shapes on the layers above and below. At the top this covers about 1,860 clock nets and 300 to 320 other nets. Without it, grounded fill took the top's flat setup slack from +0.219 to -0.098 ns, on the path from ``beat_valid_reg``, whose long nets are driven by small cells.
 

@@ -66,10 +66,11 @@ $(ECO_BUILD)/6_4_park.odb: $(BUILD)/%/6_4_park.odb: $(ECO_BUILD)/6_4_park.stamp
 # Hold repair of the new and changed nets on their extracted routes
 # The stage's output keeps the name that the top's final stage reads.
 $(ECO_BUILD)/6_4_hold.stamp: $(BUILD)/%/6_4_hold.stamp: $(ECO_BUILD)/6_4_park.odb FORCE
-	$(call update_stamp,$< $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(PARTITION_LEF) $(ECO_FLOW)/hold.tcl \
-	  $(ECO_SCRIPTS),$(TOOL_VERSIONS))
+	$(call update_stamp,$< $(ECO_START) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(PARTITION_LEF) \
+	  $(ECO_FLOW)/hold.tcl $(ECO_SCRIPTS),$(TOOL_VERSIONS))
 
-eco_hold_command = env $(ECO_ENV) HOLD_IN=6_4_park HOLD_OUT=6_4_hold $(1) $(OPENROAD) -exit -no_init $(ECO_FLOW)/hold.tcl
+eco_hold_command = env $(ECO_ENV) START_DB=$(ECO_START) HOLD_IN=6_4_park HOLD_OUT=6_4_hold $(1) $(OPENROAD) -exit \
+  -no_init $(ECO_FLOW)/hold.tcl
 
 $(ECO_BUILD)/6_4_hold.odb: $(BUILD)/%/6_4_hold.odb: $(ECO_BUILD)/6_4_hold.stamp
 	$(call run_stage,6_4_extract,$(call eco_hold_command,HOLD_STEP=extract))

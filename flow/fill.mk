@@ -11,7 +11,7 @@ KIT_FILL_MACROS = $(wildcard $(KIT_KLAYOUT)/tech/macros/sg13g2_filler_*.lym)
 fill_block = $(if $(filter lane_quad,$(1)),lane_quad,$(TOP))
 fill_kind = $(if $(filter lane_quad,$(1)),partition,top)
 FILL_GDS_INPUTS = $(FLOW_DIR)/fill_gds.py $(KIT_FILLER) $(KIT_FILL_MACROS)
-FILL_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+FILL_RULES ?= $(FLOW_DIR)/fill_rules.json
 
 # Decap cells in place of fill cells, and the metal fill
 fill_timing_inputs = $(FLOW_DIR)/$(call fill_block,$(1))/func.sdc $(BUILD)/$(1)/6_final_slow.spef \
@@ -22,7 +22,7 @@ $(BUILD)/%/6_fill.stamp: $(BUILD)/%/6_final.odb FORCE
 	  $(call fill_timing_inputs,$*),$(TOOL_VERSIONS))
 
 $(BUILD)/%/6_fill.odb: $(BUILD)/%/6_fill.stamp
-	$(call run_stage,6_fill,env BLOCK=$(call fill_block,$*) BUILD_DIR=$(@D) THREADS=$(THREADS) \
+	$(call run_stage,6_fill,env BLOCK=$(call fill_block,$*) BUILD_DIR=$(@D) THREADS=$(THREADS) FILL_RULES=$(FILL_RULES) \
 	  PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) -exit -no_init $(FLOW_DIR)/fill.tcl)
 	@grep -h "^Decap fill:\|^Fill guard:\|^Metal fill:" $(@D)/logs/6_fill.log
 

@@ -133,11 +133,11 @@ puts "Decap fill: $swapped fill cells swapped for decaps, $kept kept beside rout
 global_connect
 check_placement -verbose
 
-# Fill the metals by the flow's density fill with the platform's fill rules
-# Its rectangles keep 1 um from every wire, pin and obstruction, the SRAMs' and
-# the partitions' included, and 1.2 um from each other.
-set fill_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 fill.json]
-density_fill -rules $fill_rules
+# Fill the metals by the flow's density fill with the project's fill rules
+# Metal2 to Metal5 fill keeps 0.42 um from every wire, pin and obstruction, the
+# SRAMs' and the partitions' included, Metal1 fill 1.0 um, and fill shapes keep
+# 1.2 um from each other.
+density_fill -rules $::env(FILL_RULES)
 
 # Keep the fill away from clock nets and from nets of paths with little setup slack
 # Grounded fill beside the top's long, weakly driven nets took a path with 0.22 ns
@@ -267,6 +267,22 @@ foreach inst [$block getInsts] {
     lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# Each port pin keeps 1 um of room on its layer for the chip's wire to it.
+set pins [dict create]
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set grown [list [expr {[$box xMin] - $edge}] [expr {[$box yMin] - $edge}] [expr {[$box xMax] + $edge}] \
+        [expr {[$box yMax] + $edge}]]
+      lassign $grown x0 y0 x1 y1
+      for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+          dict lappend pins [[$box getTechLayer] getName],$i,$j $grown
+        }
+      }
+    }
+  }
+}
 set partition_level [expr {$::env(BLOCK) eq "lane_quad"}]
 set outline [expr {$partition_level ? [$block getCoreArea] : [$block getDieArea]}]
 set inner [list [expr {[$outline xMin] + $edge}] [expr {[$outline yMin] + $edge}] [expr {[$outline xMax] - $edge}] \
@@ -288,6 +304,13 @@ foreach fill [$block getFills] {
   if {$layer in {Metal1 Metal2 Metal3 Metal4}} {
     lappend areas {*}$srams
   }
+  for {set i [expr {[$rect xMin] / $bin}]} {$i <= [$rect xMax] / $bin} {incr i} {
+    for {set j [expr {[$rect yMin] / $bin}]} {$j <= [$rect yMax] / $bin} {incr j} {
+      if {[dict exists $pins $layer,$i,$j]} {
+        lappend areas {*}[dict get $pins $layer,$i,$j]
+      }
+    }
+  }
   set drop [expr {$partition_level && $layer eq "TopMetal2"}]
   foreach area $areas {
     lassign $area a0 b0 a1 b1
@@ -302,7 +325,7 @@ foreach fill [$block getFills] {
   }
 }
 puts "Metal fill: [llength [$block getFills]] rectangles, $removed removed from the die's edge, the keep-out, SRAMs,\
-  partitions and TopMetal2"
+  partitions, port pins and TopMetal2"
 
 # Write the database, DEF and netlist
 # The netlist keeps the decap cells, which hold transistors, and leaves out the fill cells.

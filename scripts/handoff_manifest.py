@@ -40,6 +40,9 @@ def expected_views(build):
     ]
     views += [(f"{PARTITION}/{PARTITION}_{corner}.lib", partition / f"{PARTITION}_{corner}.lib") for corner in CORNERS]
     views += [(f"{PARTITION}/{PARTITION}_{corner}.spef", partition / f"6_final_{corner}.spef") for corner in CORNERS]
+    # Parasitics with the metal fill as grounded metal, beside the sign-off extraction's
+    views += [(f"{PARTITION}/{PARTITION}_{corner}.grounded_fill.spef", partition / f"6_fill_{corner}.spef")
+              for corner in CORNERS]
     views += [(f"{PARTITION}/{PARTITION}_{mode}_{corner}.sdc", partition / f"{PARTITION}_{mode}_{corner}.sdc")
               for mode in MODES for corner in CORNERS]
     # Both tops keep the design's file names, each in a folder of its own
@@ -52,6 +55,7 @@ def expected_views(build):
         ]
         views += [(f"{folder}/{TOP}_{corner}.lib", top / f"{TOP}_{corner}.lib") for corner in CORNERS]
         views += [(f"{folder}/{TOP}_{corner}.spef", top / f"6_final_{corner}.spef") for corner in CORNERS]
+        views += [(f"{folder}/{TOP}_{corner}.grounded_fill.spef", top / f"6_fill_{corner}.spef") for corner in CORNERS]
         views += [(f"{folder}/{TOP}_{mode}_{corner}.sdc", top / f"{TOP}_{mode}_{corner}.sdc")
                   for mode in MODES for corner in CORNERS]
     return views

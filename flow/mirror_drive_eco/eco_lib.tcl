@@ -122,3 +122,109 @@ proc route_changed_nets {stage nets} {
     error "$stage: $violations router violations, see $drc_report"
   }
 }
+
+# The pins of a net, as a sorted list of instance/pin and port names
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Hold the release 1.1 nets that the ECO does not touch
+# The release 1.1 top's final database is read into a database of its own. Each
+# signal net of the design that has the same name and the same pins there is
+# marked as not to be touched, so that a repair neither buffers nor reroutes it.
+# The nets that the ECO adds, and the release 1.1 nets that its new pins load or
+# drive, stay open to the repair. release_start_nets takes the marks off again.
+proc hold_start_nets {start_db stage} {
+  set frozen [odb::dbDatabase_create]
+  odb::read_db $frozen $start_db
+  set start_pins [dict create]
+  foreach net [[[$frozen getChip] getBlock] getNets] {
+    if {![$net isSpecial]} {
+      dict set start_pins [$net getName] [net_pins $net]
+    }
+  }
+  odb::dbDatabase_destroy $frozen
+  set ::held_nets {}
+  set open {}
+  foreach net [[block_db] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend ::held_nets $net
+      }
+    } elseif {[dict exists $start_pins $name]} {
+      lappend open "start $name"
+    } else {
+      lappend open "new $name"
+    }
+  }
+  set handle [open [file join $::report_dir $stage.open_nets.txt] w]
+  puts $handle [join [lsort $open] "\n"]
+  close $handle
+  puts "ECO: [llength $::held_nets] release 1.1 nets held from repair,\
+    [llength [lsearch -all $open {start *}]] release 1.1 nets with new pins and\
+    [llength [lsearch -all $open {new *}]] new nets open to it"
+}
+
+proc release_start_nets {} {
+  foreach net $::held_nets {
+    $net setDoNotTouch 0
+  }
+  set ::held_nets {}
+}
+
+# The names of the cells in the design, as a dict
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[block_db] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# List the cells that a repair added, with each net on their pins
+# A net is marked "release 1.1" where the release 1.1 top has a net of its
+# name; with the other nets held, such a net is one that the ECO's pins load.
+proc report_repair_cells {stage before start_db} {
+  set frozen [odb::dbDatabase_create]
+  odb::read_db $frozen $start_db
+  set frozen_block [[$frozen getChip] getBlock]
+  set lines {}
+  set on_start 0
+  foreach inst [[block_db] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] || [[$inst getMaster] getName] in $::fill_cells} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$frozen_block findNet [$net getName]] ne "NULL"} {
+        lappend nets "[[$iterm getMTerm] getName]=[$net getName] (release 1.1)"
+        incr on_start
+      } else {
+        lappend nets "[[$iterm getMTerm] getName]=[$net getName]"
+      }
+    }
+    lappend lines "$name [[$inst getMaster] getName] [join $nets {, }]"
+  }
+  odb::dbDatabase_destroy $frozen
+  set handle [open [file join $::report_dir $stage.repair_cells.txt] w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts "ECO: [llength $lines] cells added by the repair, $on_start of their pins on release 1.1 nets"
+}

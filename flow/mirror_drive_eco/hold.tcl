@@ -27,7 +27,8 @@ note_start_cells
 # The repair works to the final hold margin rather than the routed one. The
 # start's worst fast hold is above it, so only the paths that the ECO made or
 # changed take buffers. The nets that the repair changes are estimated at the fast
-# corner as in the top's own hold stage.
+# corner as in the top's own hold stage. The release 1.1 nets that the ECO leaves
+# as they were are held from the repair, as in the ECO's first stage.
 global_route -start_incremental
 set fast_wire_resistance 6.31424e-4
 set fast_wire_capacitance [expr {8.57431e-5 * [dict get $kit_rc_scale fast]}]
@@ -36,12 +37,56 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set_layer_rc -corner fast -layer $layer -resistance $fast_wire_resistance -capacitance $fast_wire_capacitance
 }
 set eco_hold_margin [expr {$hold_margin + 0.03}]
+
+# Put a delay cell ahead of each hold endpoint that the repair leaves under the margin
+# The repair leaves a few scan inputs of new flops, on the Q nets of release 1.1
+# flops that their new pins load, under the margin (RSZ-0064) and inserts nothing
+# there. A delay cell of the hold repair's type then drives that pin alone. A held
+# net, or an endpoint with under 1.0 ns of setup slack at the slow corner, keeps
+# its endpoint as it is, and the stage's margin check below judges it.
+proc eco_hold_delays {margin} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+      -endpoint_path_count 1 -corner fast] {
+    lappend endpoints [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  set inserted 0
+  foreach endpoint $endpoints {
+    lassign $endpoint name hold
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net isDoNotTouch]} {
+      puts "ECO hold: $name left as it is, on a held net or no cell pin"
+      continue
+    }
+    set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -to $pin -corner slow] 0] slack]]
+    if {$setup < 1.0} {
+      puts [format "ECO hold: %s left as it is, %.3f ns of setup slack" $name $setup]
+      continue
+    }
+    incr inserted
+    set box [$iterm getBBox]
+    set delay [odb::dbInst_create [block_db] [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] eco_hold_delay$inserted]
+    set delayed [odb::dbNet_create [block_db] eco_hold_net$inserted]
+    $iterm disconnect
+    $iterm connect $delayed
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    $delay setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $delay setPlacementStatus PLACED
+    puts [format "ECO hold: delay cell eco_hold_delay%d ahead of %s, %.3f ns of fast hold slack" $inserted $name $hold]
+  }
+  puts "ECO hold: $inserted delay cells ahead of endpoints under the margin"
+}
+hold_start_nets $::env(START_DB) $hold_out
 repair_with_scan_enable_free $scan_enable_port 0 {
   repair_with_scan_enable_free $test_mode_port 0 {
     repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
     repair_timing -hold -hold_margin $eco_hold_margin
+    eco_hold_delays $eco_hold_margin
   }
 }
+release_start_nets
 global_connect
 legalize_new_cells
 check_start_cells

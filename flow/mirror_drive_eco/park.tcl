@@ -369,6 +369,45 @@ for {set row 0} {$row < 4} {incr row} {
 }
 puts "ECO: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 
+# Hang the new flops behind a buffer of their own where they reach far from a leaf's driver
+# A release 1.1 leaf that takes new flops far from its driver would carry their
+# wire, and every release 1.1 flop on it would be clocked later: one leaf of a
+# single flop took 103 fF of new flops, which took 0.065 ns from the fast hold of
+# the path into that flop. The buffer, of the leaf driver's type, stands beside
+# the driver, so that the leaf keeps about the load it had, and drives the new
+# flops alone. The leaf is a release 1.1 net that the new pins load.
+set leaf_reach 40.0
+set leaf_flops [dict create]
+foreach entry $new_flops {
+  set clock_pin [[lindex $entry 0] findITerm CLK]
+  dict lappend leaf_flops [[$clock_pin getNet] getName] $clock_pin
+}
+set leaf_buffers 0
+dict for {leaf_name clock_pins} $leaf_flops {
+  set leaf [$block findNet $leaf_name]
+  set driver [net_driver $leaf]
+  set driver_point [iterm_point $driver]
+  set reach 0
+  foreach clock_pin $clock_pins {
+    set reach [expr {max($reach, [distance $driver_point [iterm_point $clock_pin]])}]
+  }
+  if {$reach <= $leaf_reach} {
+    continue
+  }
+  incr leaf_buffers
+  set branch [new_net clknet_eco_park_leaf\[$leaf_buffers\]]
+  $branch setSigType CLOCK
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+    $clock_pin connect $branch
+  }
+  add_cell clkbuf_eco_park_leaf\[$leaf_buffers\] [[[$driver getInst] getMaster] getName] [list A $leaf X $branch] \
+    $driver_point
+  puts [format "ECO: leaf %s: %d new flops up to %.0f um from its driver, behind clkbuf_eco_park_leaf\[%d\]" \
+    $leaf_name [llength $clock_pins] $reach $leaf_buffers]
+}
+puts "ECO: $leaf_buffers leaf buffers for new flops"
+
 # Stitch the new flops into the chains of their clock domains
 # A domain is the clock port that a flop's clock net reaches through buffers and gates.
 proc clock_port_of {inst} {
@@ -579,12 +618,19 @@ legalize_new_cells
 
 # Repair slew, load and fanout of the new nets
 # Every cell of the start keeps its master and place, which the script checks below.
+# The repair sees the release 1.1 nets that the ECO leaves as they were held, since
+# it judges them by placement estimates and would buffer and reroute them; it
+# repairs the new nets and the release 1.1 nets that the new pins load or drive.
 estimate_parasitics -placement
+hold_start_nets $::env(START_DB) $eco_stage
+set before_repair [cell_names]
 repair_with_scan_enable_free $scan_enable_port 0 {
   repair_with_scan_enable_free $test_mode_port 0 {
     repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   }
 }
+release_start_nets
+report_repair_cells $eco_stage $before_repair $::env(START_DB)
 global_connect
 legalize_new_cells
 
