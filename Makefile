@@ -33,7 +33,7 @@ help:
 	@echo "make images           small layout pictures for runs/images"
 
 # Checks that CI runs on every landing
-ci: bench test-eco-sources coverage mutants model-test place-lane_quad check-floorplan-lane_quad test-check-floorplan-lane_quad check-floorplan-mirror_drive test-check-floorplan-mirror_drive early-all own-xcheck test-own-checks-ci
+ci: bench test-eco-sources test-fill-gaps coverage mutants model-test place-lane_quad check-floorplan-lane_quad test-check-floorplan-lane_quad check-floorplan-mirror_drive test-check-floorplan-mirror_drive early-all own-xcheck test-own-checks-ci
 	@echo "ci: all checks passed"
 
 lock:

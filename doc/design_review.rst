@@ -318,3 +318,78 @@ This review read the requirements, the fill plan (``doc/fill.rst``), the kit's d
      - minor
      - Traced: the whole coupling is one net, ``net7465``, the output of a repair buffer that the ECO put on a release 1.1 net, routed on the next Metal4 track over 375 um. The ECO record and plan now say so.
      - ``scripts/net_parasitics.tcl`` on the two final databases, in the ECO record.
+
+Release 1.4 review
+------------------
+
+F11 to F13 are the findings of a review of release 1.3 that asked for this release. A second review read the requirements, the project's fill rules and the fill plan, and the ECO's repair change before the run of record, and worked the cases of the last column on the development build: F14 to F19 are its findings. F20 and F21 came from the ECO's own runs, and F22 from the timing with the new fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F11
+     - The three density rules of release 1.3 were given up on stock fill settings: the platform's 2 x 5 um shapes at 1.0 um from every wire and the kit's script on its fixed grid both need a gap of 4 um or more between two routes, where the kit allows 0.42 um and 1 um shapes. Global Metal2 was 30.48%, Metal3 32.80%, and the Metal3 window at (1850, 2850) um 24.44%.
+     - serious
+     - The project's own fill rules (``flow/fill_rules.json``), from the kit's Metal(n):filler rules: shapes from 3 x 5 down to 1 x 2 um at 0.42 um from drawn metal and 1.0 um from each other, with each figure's reason in the fill plan.
+     - Sign-off ``drc`` with the density rules on ``mirror_drive_eco`` in the run of record, ``make density-report``, and ``make test-fill-gaps``.
+   * - F12
+     - The ECO's slew repair ran on the whole design on placement estimates and put four buffers (``wire7481`` to ``wire7484``) on release 1.1 nets that no ECO pin loads, one of which took flat setup from +0.365 to +0.219 ns by coupling to ``beat_valid``.
+     - moderate
+     - Both ECO repairs mark every release 1.1 net whose pins the ECO leaves as they were as not to be touched, and list the open nets and the cells that the repair adds.
+     - ``reports/6_4_park.repair_cells.txt`` (no repair cell on a release 1.1 net) and ``scripts/eco/start_nets.tcl`` on the run of record, in the ECO record.
+   * - F13
+     - The hand-off parasitics leave the fill out, so a chip that times the block with them misses the fill that the hand-off GDS holds (the top's slow SPEF gives 301.726 pF with or without the fill).
+     - minor
+     - The hand-off adds each level's parasitics with the metal fill as grounded metal at each corner, as ``<design>_<corner>.grounded_fill.spef``, and the integration notes say which to use for what.
+     - ``make handoff`` in the run of record, its manifest.
+   * - F14
+     - The first version of the ECO's delay-cell step for hold endpoints that the repair leaves under the margin crashed OpenROAD (signal 11) after its first ``insert_buffer``: it kept the timing paths of one query across a second query and a netlist edit.
+     - serious
+     - The step copies the endpoints' names and slacks first, then edits the netlist by odb. With the leaf copies of F16 the repair leaves no endpoint under the margin, and the step inserts nothing.
+     - The ECO's hold stage in the run of record, its log.
+   * - F15
+     - The marks stop the repair only. The detailed router still moves the wires of release 1.1 nets beside the new routes: 100 nets with unchanged pins in the review's run, 23 of them clock nets, and the antenna repair put eight diodes on one of them.
+     - serious
+     - Not fixed. OpenROAD's detailed router has no way to keep other nets' wires, and holding them as special nets in a separate session was not done for this release. The ECO plan and record say that neighbouring release 1.1 nets are rerouted and give the count, and the README lists it as open.
+     - ``scripts/eco/start_nets.tcl`` on the run of record, in the ECO record.
+   * - F16
+     - A buffer behind a far leaf for the new flops moved the hold problem onto the new flops' scan inputs (-0.048 ns fast) and made the core's insertion 4.667 ns and skew 0.471 ns in the flow's report. A row 3 park flop was clocked through row 2's leaf.
+     - serious
+     - The new flops of a full or far leaf take copies of the leaf's driver beside it, on its input net, one for each eight flops, so that they arrive with the leaf's own flops. The flow's report then gives 4.533 ns and 0.336 ns, and the hold repair's own buffers reach the margin. The nearest free-running leaf of a park flop can still lie in the next row.
+     - The ECO's stages in the run of record, and the own clock report with and without the fill.
+   * - F17
+     - The fill plan said that a 1 um shape fills a gap of 1.84 um between two routes. Run on a test layout, the density fill with 1.2 um between fill shapes gave no shape to 1.84 um gaps in a bus of single wires, because it trims a free area within that space of another, and the free area beyond a 0.2 um wire lies 1.04 um away.
+     - moderate
+     - The space between fill shapes is 1.0 um on Metal2 to Metal5. The check ``make test-fill-gaps`` (in CI) runs the density fill on such a layout and requires each gap of 1.84 to 4 um to take the widest shape that fits, and fails on the platform's rules.
+     - ``make test-fill-gaps``.
+   * - F18
+     - The timing guard did not follow the denser fill: grounded fill now adds about twice the capacitance of release 1.3's fill, and no timing with the new fill had been run.
+     - moderate
+     - Timed: see F22. The guard's near-critical nets get more room, and its nets are found by the pins of the paths through OpenSTA's own objects, since names with brackets were missed before.
+     - The own flat timing, clock report and clock slew with the fill in the run of record.
+   * - F19
+     - A comment of the fill stage and the port pins' row of the fill plan still described the platform's 1 um room.
+     - minor
+     - Both now give the project's rules, and the port pins' 1 um as the stage's own removal.
+     - Reading.
+   * - F20
+     - With the repair held off release 1.1 nets, one leaf of a single release 1.1 flop (``dac0_load_reg``) took 103 fF of new flops up to 600 um away, which moved its clock 0.054 ns later and took the fast hold of the release 1.1 path into it from +0.114 to +0.049 ns, under the stage's margin. Release 1.2 had the same load, and its hold repair had buffered the release 1.1 net.
+     - serious
+     - The leaf copies of F16.
+     - The ECO's hold stage, ``reports/6_4_hold.fast_hold_paths.txt``.
+   * - F21
+     - OpenROAD's hold repair left the scan inputs of three new flops, on the Q nets of release 1.1 flops, at +0.006 to +0.018 ns without inserting a cell (RSZ-0064), with or without the marks.
+     - moderate
+     - The delay-cell step of F14. With the leaf copies the repair itself reached the margin.
+     - The ECO's hold stage, its log.
+   * - F22
+     - With the new fill and the guard's former room, the top's worst flat setup path, the recovery path of the core reset's buffer chain into ``held_rdata``, fell from +0.193 to +0.125 ns. Its nets were guarded, so the loss came from fill beyond 2 um on their layer and beyond 1 um on the layers next to it.
+     - moderate
+     - Near-critical nets keep 3 um and 2 um of room.
+     - The own flat timing with the fill in the run of record.

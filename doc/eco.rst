@@ -57,14 +57,14 @@ Scan, clocks and resets
 
 The chains of the top are traced from their scan inputs. The new flip-flops of a clock domain are shared out over that domain's chains so that the chains stay within one flip-flop of each other, and each is stitched right after the nearest flip-flop of its chain, nearest pairs first. The 32 core flip-flops so add eight to each of the top's core chains (``scan_in`` bits 16 to 19, from 405, 406, 405 and 405 flip-flops to 414, 413, 413 and 413), and the five write-data flip-flops join the fabric chain (bit 21, from 388 to 393). A first hop longer than 100 um is driven by a buffer beside the existing flip-flop, so that the repair does not upsize it. The chains' lengths are traced again by the scan shift check on the final netlist.
 
-Each new core flip-flop's clock pin joins the nearest free-running core leaf that has fewer than eight sinks. Where a leaf's new flip-flops lie more than 40 um from the leaf's driver, they hang behind a new buffer of the driver's type placed beside it, so that the leaf's release 1.1 flip-flops keep the clock arrival that they had. Without it, one leaf of a single flip-flop took 103 fF of new flip-flops up to 600 um away, and the fast hold of the release 1.1 path into that flip-flop fell from +0.114 to +0.049 ns. The gate that clocks the held write data has four leaves of seven flip-flops each, one short of the fanout limit, so the five new bits get a fifth leaf buffer of the same type. It hangs on the net that drives bit 10's leaf buffer, behind the gate's delay buffers, so that it arrives with its siblings. The reset and scan enable pins join the nearest net with room in the buffer tree of a flip-flop of the same domain.
+Each new core flip-flop takes the free-running core leaf whose driver is nearest. Where the leaf would pass the fanout limit of eight, or a new flip-flop lies more than 40 um from the leaf's driver, the leaf's new flip-flops get copies of its driver, one for each eight of them, placed beside it on the same input net. They then arrive with the leaf's own flip-flops, and the leaf keeps its load, so that its release 1.1 flip-flops keep their clock arrival. The code registers are clocked by the output gates, so the nearest free-running leaf of a channel's park flip-flops lies 200 to 600 um away. In release 1.2 the new flip-flops joined the leaves directly, and one leaf of a single flip-flop took 103 fF of new flip-flops up to 600 um away, which took the fast hold of the release 1.1 path into that flip-flop from +0.114 to +0.049 ns. Copies of the driver rather than a buffer behind the leaf keep the core's insertion and skew as they were (4.533 ns and 0.336 ns at the slow corner in the flow's report, against 4.667 ns and 0.471 ns with a buffer behind the leaf). The gate that clocks the held write data has four leaves of seven flip-flops each, one short of the fanout limit, so the five new bits get a fifth leaf buffer of the same type. It hangs on the net that drives bit 10's leaf buffer, behind the gate's delay buffers, so that it arrives with its siblings. The reset and scan enable pins join the nearest net with room in the buffer tree of a flip-flop of the same domain.
 
 Routing and repair
 ------------------
 
 The ECO stage (``flow/mirror_drive_eco/park.tcl``) adds, places and stitches the cells, repairs slew, load and fanout with every start cell locked, and routes the new and changed nets by an incremental global route and the detailed router, with antenna diodes where a net comes near its limit. It stops if a start cell was removed, resized or moved.
 
-Both repairs work on the ECO's nets alone. Before each repair the stage reads the release 1.1 top's final database into a database of its own, and every net of the design that has the same name and the same pins there is marked as not to be touched. The nets that the ECO adds and the release 1.1 nets that its new pins load or drive (a flip-flop's Q net that now also drives a new scan input, a clock leaf with new flip-flops) stay open to the repair, and the marks are taken off before the database is written. Each stage lists the open nets (``reports/<stage>.open_nets.txt``), and the first stage lists the cells that its repair added, with the nets on their pins (``reports/6_4_park.repair_cells.txt``). The repair judges nets by placement estimates, and in release 1.2, when it ran on the whole design, it put four buffers on long release 1.1 nets that no ECO pin loads and routed them again, one of them beside ``beat_valid``. The ECO's hold stage (``flow/mirror_drive_eco/hold.tcl``) extracts those routes, repairs slew and hold at both corners to a margin of 0.08 ns, above which every path of release 1.1 lies (its worst fast hold in the flow is +0.101 ns), so only the ECO's paths take buffers, and routes the new nets again. The hold repair leaves a few scan inputs of new flip-flops under the margin without inserting a cell (OpenROAD's RSZ-0064), so a delay cell is then put ahead of each endpoint still under the margin, where its net is open to the repair and the endpoint has 1.0 ns of setup slack at the slow corner. It writes the repaired cells to ``reports/6_4_hold.repairs.txt`` and stops when extracted fast hold is under 0.05 ns. The top's own final stage then fills, extracts every corner and writes the database, DEF, netlist and parasitics, and the GDS and views are written as for release 1.1. Rerun from the same start at one thread count, the stages give the same bytes.
+Both repairs work on the ECO's nets alone. Before each repair the stage reads the release 1.1 top's final database into a database of its own, and every net of the design that has the same name and the same pins there is marked as not to be touched. The nets that the ECO adds and the release 1.1 nets that its new pins load or drive (a flip-flop's Q net that now also drives a new scan input, a clock leaf with new flip-flops) stay open to the repair, and the marks are taken off before the database is written. Each stage lists the open nets (``reports/<stage>.open_nets.txt``), and the first stage lists the cells that its repair added, with the nets on their pins (``reports/6_4_park.repair_cells.txt``). The repair judges nets by placement estimates, and in release 1.2, when it ran on the whole design, it put four buffers on long release 1.1 nets that no ECO pin loads and routed them again, one of them beside ``beat_valid``. The ECO's hold stage (``flow/mirror_drive_eco/hold.tcl``) extracts those routes, repairs slew and hold at both corners to a margin of 0.08 ns, above which every path of release 1.1 lies (its worst fast hold in the flow is +0.101 ns), so only the ECO's paths take buffers, and routes the new nets again. Where the hold repair leaves an endpoint under the margin without inserting a cell (OpenROAD's RSZ-0064), a delay cell is put ahead of it, if its net is open to the repair and the endpoint has 1.0 ns of setup slack at the slow corner. With a buffer behind each far leaf this took 15 scan inputs of new flip-flops, and with the copies of the leaf drivers it takes none. It writes the repaired cells to ``reports/6_4_hold.repairs.txt`` and stops when extracted fast hold is under 0.05 ns. The top's own final stage then fills, extracts every corner and writes the database, DEF, netlist and parasitics, and the GDS and views are written as for release 1.1. Rerun from the same start at one thread count, the stages give the same bytes.
 
 Sign-off
 --------

@@ -53,7 +53,7 @@ The density fill tiles each free area of a layer, that is the layer less its dra
      - Reason
    * - Metal2 to Metal5
      - 3 x 5, 2 x 5, 1.5 x 5, 1 x 5, 1 x 2
-     - 1.2 um
+     - 1.0 um
      - 0.42 um (MnFil.c)
      - the routes leave gaps between wires a few tracks wide; a shape of the kit's smallest width, 1 um, fills a gap of 1.84 um between two wires, and the list steps down so that each gap takes the widest shape that fits, and 1 x 2 fills the short pockets between line ends and vias
    * - Metal1
@@ -67,7 +67,7 @@ The density fill tiles each free area of a layer, that is the layer less its dra
      - 4.9 um
      - both layers meet their 25% with margin from the supply grid and this fill, so the fill keeps clear of the straps by more than the kit's 3 um
 
-The space between fill shapes sets the highest density. An open area takes 3 x 5 um shapes on a pitch of 4.2 x 6.2 um, 57.6% of its area, under the kit's 75% for a window and 60% for a layer, since a window or a layer also holds routed areas with less. Between routes the shapes line up along the gap at a pitch of 6.2 um, 81% of the gap's length. A 1 um shape needs 1.84 um between two wires (1 um of fill and 0.42 um on each side). The density fill also trims each free area by the space between fill shapes where another free area lies within it, and the free area beyond a wire of 0.2 um lies 1.04 um away, so in a bus of wires the smallest gap that takes a shape is 2.16 um. This was measured with the density fill on a small test layout of Metal2 wires 60 um long: gaps of 1.84 um took no shape between wires that had free area beyond them and ten shapes where dense wires walled them in, and gaps of 2.16 um took ten. The platform's 2 x 5 um shapes at 1.0 um of room, which release 1.3 used, need a gap of 4.0 um or more. A via's enclosure and a wire's end count as drawn metal, and the room is grown as a square, so a shape keeps 0.42 um from a line end and from a via's metal in every direction. The stage then removes the fill that the plan keeps out, as the table below gives, and the GDS carries the database's fill on datatype 22 of each layer, flat in the level's top cell.
+The space between fill shapes sets the highest density. An open area takes 3 x 5 um shapes on a pitch of 4 x 6 um, 62.5% of its area, under the kit's 75% for a window and 60% for a layer, since a window or a layer also holds routed areas with less. Between routes the shapes line up along the gap at a pitch of 6 um, 83% of the gap's length. A 1 um shape needs 1.84 um between two wires (1 um of fill and 0.42 um on each side). The density fill also trims each free area by the space between fill shapes wherever another free area lies within that space, and the free area beyond a wire of 0.2 um lies 1.04 um away. The space is therefore 1.0 um and not more, so that a gap of 1.84 um in a bus of single wires keeps its width. With 1.2 um, the same check gave no shape to the gaps of 1.84 um in a bus, a shape to those of 2.16 um, and only 1 um shapes to those of 2.5 um. The check ``make test-fill-gaps`` runs the density fill with these rules on a test layout of Metal2 wires 60 um long and requires each gap to take the widest shape that fits (gaps of 1.84 to 4 um, in buses and between walls of wires at the routing pitch). The platform's fill rules, with 2 x 5 um shapes at 1.0 um of room, which release 1.3 used, fill none of these gaps and fail it. A via's enclosure and a wire's end count as drawn metal, and the room is grown as a square, so a shape keeps 0.42 um from a line end and from a via's metal in every direction. The stage then removes the fill that the plan keeps out, as the table below gives, and the GDS carries the database's fill on datatype 22 of each layer, flat in the level's top cell.
 
 Activ and GatPoly are filled by the kit's own fill script (``filler.py`` with the kit's fill macro for these layers, read where the kit installs it), because the flow's density fill covers the metals only. The script fills inside a seal ring, so it runs on a light copy of the level that holds only a ring around the die and the kit's no-fill layers (datatype 23) over every instance and the keep-out. Its squares of 3.4 um on a 5 um pitch (and GatPoly bars of 5 x 1.4 um) are then copied, flat, into the level's top cell.
 
@@ -102,7 +102,7 @@ Activ and GatPoly are filled by the kit's own fill script (``filler.py`` with th
      - the pin's layer
      - the chip's wire to the pin needs room; the stage removes the fill there
 
-Clock nets and the nets of every path with less than 1.0 ns of setup slack at the slow corner (read from the final stage's parasitics, one worst path to each endpoint) keep more room. Fill is removed within 2 um of their shapes on the same layer and within 1 um of their shapes on the layers above and below. At the top this covers about 1,860 clock nets and 300 to 320 other nets. Without it, grounded fill took the top's flat setup slack from +0.219 to -0.098 ns, on the path from ``beat_valid_reg``, whose long nets are driven by small cells.
+Clock nets and the nets of every path with less than 1.0 ns of setup slack at the slow corner (read from the final stage's parasitics, one worst path to each endpoint, recovery checks of the reset tree included) keep more room. Fill is removed within 2 um of a clock net's shapes on the same layer and within 1 um on the layers above and below, and within 3 um and 2 um of a near-critical net's shapes. The clock nets keep the smaller room, because they cover the whole core and their insertion and skew hold with it. At the top this covers about 1,870 clock nets and about 320 other nets. Without the guard, grounded fill of the release 1.3 rules took the top's flat setup slack from +0.219 to -0.098 ns, on the path from ``beat_valid_reg``, whose long nets are driven by small cells. With the fill at 0.42 um from every other wire and 2 um and 1 um of room for the near-critical nets, it took the worst path of the release 1.4 top, the recovery path of the core reset's buffer chain into ``held_rdata``, from +0.193 to +0.125 ns, which the larger room is for.
 
 The fill is floating, as the kit intends. The kit's own fill script was also tried for the metals, on its default spacings, and gave less density on every metal (see the fill record).
 

@@ -78,6 +78,32 @@ fill: $(addprefix fill-,$(FILL_LEVELS))
 .PRECIOUS: $(BUILD)/%/6_fill.stamp $(BUILD)/%/6_fill.odb $(BUILD)/%/6_fill.gds.stamp $(BUILD)/%/6_fill.gds \
   $(BUILD)/%/6_fill_rc.stamp $(BUILD)/%/6_fill_slow.spef
 
+# Fill between Metal2 routes on a test layout
+# Each gap must take the widest shape of the rules that fits. The platform's fill
+# rules, whose 2 um shapes keep 1.0 um from wires, must fail the same check.
+FILL_GAPS = $(BUILD)/fill_gaps
+FILL_GAPS_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+fill_gaps_run = env TECH_LEF=$(FILL_GAPS_TECH_LEF) DEF=$(FILL_GAPS)/fill_gaps.def FILL_RULES=$(1) \
+  FILLS=$(FILL_GAPS)/$(2).txt $(OPENROAD) -no_init -exit tests/fill_gaps/fill_gaps.tcl > $(FILL_GAPS)/$(2).log 2>&1
+
+test-fill-gaps:
+	@rm -rf $(FILL_GAPS) && mkdir -p $(FILL_GAPS)
+	python3 tests/fill_gaps/fill_gaps.py write $(FILL_GAPS)/fill_gaps.def
+	@$(call fill_gaps_run,$(FILL_RULES),project) || { tail -5 $(FILL_GAPS)/project.log; exit 1; }
+	python3 tests/fill_gaps/fill_gaps.py check $(FILL_GAPS)/project.txt
+	@$(call fill_gaps_run,$(FLOW_HOME)/platforms/ihp-sg13g2/fill.json,platform) || \
+	  { tail -5 $(FILL_GAPS)/platform.log; exit 1; }
+	@echo "test fill_gaps_platform: must fail"
+	@if python3 tests/fill_gaps/fill_gaps.py check $(FILL_GAPS)/platform.txt > $(FILL_GAPS)/platform_check.log; then \
+	  cat $(FILL_GAPS)/platform_check.log; echo "test fill_gaps_platform: the check passed the platform's rules"; exit 1; \
+	elif grep -q "^FAIL fill_gaps: 16 of 16 gaps" $(FILL_GAPS)/platform_check.log; then \
+	  tail -1 $(FILL_GAPS)/platform_check.log; echo "test fill_gaps_platform: failed as required"; \
+	else \
+	  cat $(FILL_GAPS)/platform_check.log; echo "test fill_gaps_platform: failed, but not on the expected gaps"; exit 1; \
+	fi
+
+.PHONY: test-fill-gaps
+
 # Density of the release top's filled GDS, with the windows that the kit's deck judges
 density-report: $(BUILD)/mirror_drive_eco/6_fill.gds
 	@mkdir -p $(BUILD)/mirror_drive_eco/reports

@@ -141,8 +141,10 @@ density_fill -rules $::env(FILL_RULES)
 
 # Keep the fill away from clock nets and from nets of paths with little setup slack
 # Grounded fill beside the top's long, weakly driven nets took a path with 0.22 ns
-# of flat setup slack below zero, so these nets keep 2 um of room on their own
-# layer and 1 um around their shapes on the layers above and below.
+# of flat setup slack below zero. Clock nets keep 2 um of room on their own layer
+# and 1 um around their shapes on the layers above and below, and the nets of
+# paths under the slack limit 3 um and 2 um, since the fill at 0.42 um from every
+# other wire took 0.068 ns from the top's worst path with the smaller room.
 set slack_limit 1.0
 set guarded [dict create]
 foreach net [$block getNets] {
@@ -154,8 +156,8 @@ set clock_count [dict size $guarded]
 foreach path_end [find_timing_paths -path_delay max -slack_max $slack_limit -group_path_count 100000 \
     -endpoint_path_count 1 -corner slow] {
   foreach pin [[$path_end path] pins] {
-    set iterm [$block findITerm [get_full_name $pin]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $guarded [[$iterm getNet] getName]]} {
       dict set guarded [[$iterm getNet] getName] path
     }
   }
@@ -169,8 +171,8 @@ foreach layer [$tech getLayers] {
     lappend routing_layers [$layer getName]
   }
 }
-set side [expr {round(2.0 * $dbu)}]
-set over [expr {round(1.0 * $dbu)}]
+set rooms [dict create clock [list [expr {round(2.0 * $dbu)}] [expr {round(1.0 * $dbu)}]] \
+  path [list [expr {round(3.0 * $dbu)}] [expr {round(2.0 * $dbu)}]]]
 set guards [dict create]
 set guard_count 0
 dict for {name kind} $guarded {
@@ -178,6 +180,7 @@ dict for {name kind} $guarded {
   if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} {
     continue
   }
+  lassign [dict get $rooms $kind] side over
   set walker [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]

@@ -140,14 +140,6 @@ proc nearest_with_room {nets point {full_allowed 0}} {
   return $best
 }
 
-proc nearest_leaf {leaves point} {
-  foreach net $leaves {
-    if {[net_load_count $net] < $::eco_max_fanout} {
-      return [nearest_with_room $leaves $point]
-    }
-  }
-  error "ECO: no clock leaf with room near $point"
-}
 set eco_max_fanout 8
 
 # Pick the reset, scan enable and test nets of a new flop from those of a reference flop's tree
@@ -169,7 +161,12 @@ proc leaf_nets {root} {
 # Its scan input is stitched later, once every new flop stands.
 set new_flops {}
 proc add_flop {name d_net q_net reference leaves point} {
-  set connections [list D $d_net Q $q_net CLK [nearest_leaf $leaves $point]]
+  if {[llength $leaves] == 1} {
+    set leaf [lindex $leaves 0]
+  } else {
+    set leaf [nearest_with_room $leaves $point 1]
+  }
+  set connections [list D $d_net Q $q_net CLK $leaf]
   lappend connections {*}[control_nets $reference $point]
   set inst [add_cell $name sg13g2_sdfrbpq_1 $connections $point]
   lappend ::new_flops [list $inst $reference]
@@ -369,13 +366,14 @@ for {set row 0} {$row < 4} {incr row} {
 }
 puts "ECO: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 
-# Hang the new flops behind a buffer of their own where they reach far from a leaf's driver
-# A release 1.1 leaf that takes new flops far from its driver would carry their
-# wire, and every release 1.1 flop on it would be clocked later: one leaf of a
-# single flop took 103 fF of new flops, which took 0.065 ns from the fast hold of
-# the path into that flop. The buffer, of the leaf driver's type, stands beside
-# the driver, so that the leaf keeps about the load it had, and drives the new
-# flops alone. The leaf is a release 1.1 net that the new pins load.
+# Give the new flops of a full or far leaf a leaf buffer of their own
+# Each new flop takes the release 1.1 leaf whose driver is nearest. Where the
+# leaf would pass its fanout limit, or a new flop lies more than 40 um from the
+# driver, the new flops get a copy of the leaf's driver beside it, on the same
+# input net, so that they arrive with the leaf's flops, and the leaf keeps its
+# load. A new flop far out on a leaf of release 1.1 would delay every flop of
+# that leaf: one leaf of a single flop took 103 fF of new flops, which took
+# 0.065 ns from the fast hold of the path into its flop.
 set leaf_reach 40.0
 set leaf_flops [dict create]
 foreach entry $new_flops {
@@ -384,6 +382,9 @@ foreach entry $new_flops {
 }
 set leaf_buffers 0
 dict for {leaf_name clock_pins} $leaf_flops {
+  if {[string match clknet_eco_park_* $leaf_name]} {
+    continue
+  }
   set leaf [$block findNet $leaf_name]
   set driver [net_driver $leaf]
   set driver_point [iterm_point $driver]
@@ -391,20 +392,29 @@ dict for {leaf_name clock_pins} $leaf_flops {
   foreach clock_pin $clock_pins {
     set reach [expr {max($reach, [distance $driver_point [iterm_point $clock_pin]])}]
   }
-  if {$reach <= $leaf_reach} {
+  if {$reach <= $leaf_reach && [net_load_count $leaf] <= $eco_max_fanout} {
     continue
   }
-  incr leaf_buffers
-  set branch [new_net clknet_eco_park_leaf\[$leaf_buffers\]]
-  $branch setSigType CLOCK
-  foreach clock_pin $clock_pins {
-    $clock_pin disconnect
-    $clock_pin connect $branch
+  # Split the new flops, in order along x, into groups within the fanout limit
+  set ordered [lsort -real -index 0 [lmap clock_pin $clock_pins {list [lindex [iterm_point $clock_pin] 0] $clock_pin}]]
+  set group_count [expr {([llength $ordered] + $eco_max_fanout - 1) / $eco_max_fanout}]
+  set group_size [expr {([llength $ordered] + $group_count - 1) / $group_count}]
+  set parent [[[$driver getInst] findITerm A] getNet]
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    incr leaf_buffers
+    set branch [new_net clknet_eco_park_leaf\[$leaf_buffers\]]
+    $branch setSigType CLOCK
+    set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
+    foreach entry $group {
+      set clock_pin [lindex $entry 1]
+      $clock_pin disconnect
+      $clock_pin connect $branch
+    }
+    add_cell clkbuf_eco_park_leaf\[$leaf_buffers\] [[[$driver getInst] getMaster] getName] [list A $parent X $branch] \
+      $driver_point
+    puts [format "ECO: leaf %s: %d new flops up to %.0f um from its driver, on a copy of it, clkbuf_eco_park_leaf\[%d\]" \
+      $leaf_name [llength $group] $reach $leaf_buffers]
   }
-  add_cell clkbuf_eco_park_leaf\[$leaf_buffers\] [[[$driver getInst] getMaster] getName] [list A $leaf X $branch] \
-    $driver_point
-  puts [format "ECO: leaf %s: %d new flops up to %.0f um from its driver, behind clkbuf_eco_park_leaf\[%d\]" \
-    $leaf_name [llength $clock_pins] $reach $leaf_buffers]
 }
 puts "ECO: $leaf_buffers leaf buffers for new flops"
 
