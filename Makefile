@@ -88,6 +88,9 @@ images:
 	convert $(BUILD)/mirror_drive/reports/routed.png -resize 640x -colors 64 PNG8:runs/images/mirror_drive_routed.png
 	convert $(BUILD)/mirror_drive_eco/reports/routed.png -resize 640x -colors 64 PNG8:runs/images/mirror_drive_eco_routed.png
 	convert $(BUILD)/lane_quad/reports/routed.png -resize 800x -colors 64 PNG8:runs/images/lane_quad_routed.png
+	klayout -zz -r scripts/fill_window.py -rd gds=$(BUILD)/mirror_drive_eco/6_fill.gds -rd layer=10 \
+	  -rd box="2000 1500 2060 1560" -rd image=$(BUILD)/fill_east_metal2.png
+	convert $(BUILD)/fill_east_metal2.png -resize 480x -colors 16 PNG8:runs/images/fill_east_metal2.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -322,7 +322,7 @@ This review read the requirements, the fill plan (``doc/fill.rst``), the kit's d
 Release 1.4 review
 ------------------
 
-F11 to F13 are the findings of a review of release 1.3 that asked for this release. A second review read the requirements, the project's fill rules and the fill plan, and the ECO's repair change before the run of record, and worked the cases of the last column on the development build: F14 to F19 are its findings. F20 and F21 came from the ECO's own runs, and F22 from the timing with the new fill.
+F11 to F13 are the findings of a review of release 1.3 that asked for this release. A second review read the requirements, the project's fill rules and the fill plan, and the ECO's repair change before the run of record, and worked the cases of the last column on the development build: F14 to F19 are its findings. It read the change as it stood then, with 1.2 um between fill shapes and a buffer behind each far leaf, and the fixes of F14, F16, F17, F18 and F22 came after it and were not reviewed again. F20 and F21 came from the ECO's own runs, and F22 from the timing with the new fill. The second review found these cases without fault: the fill's room at a via's enclosure and at a line end (the room is grown as a square, so 0.42 um holds in every direction), the density report's windows against the deck's own (the same 54), the highest windows and globals of its trial fill (55.8% and 48.1% at most, against 75% and 60%), and the density deck's run time, which it estimated to grow by under a minute. In the run of record they are 57.26% and 51.99%, and the deck took 977 seconds, against 1,025 seconds with release 1.3's fill.
 
 .. list-table::
    :header-rows: 1

@@ -102,9 +102,9 @@ Activ and GatPoly are filled by the kit's own fill script (``filler.py`` with th
      - the pin's layer
      - the chip's wire to the pin needs room; the stage removes the fill there
 
-Clock nets and the nets of every path with less than 1.0 ns of setup slack at the slow corner (read from the final stage's parasitics, one worst path to each endpoint, recovery checks of the reset tree included) keep more room. Fill is removed within 2 um of a clock net's shapes on the same layer and within 1 um on the layers above and below, and within 3 um and 2 um of a near-critical net's shapes. The clock nets keep the smaller room, because they cover the whole core and their insertion and skew hold with it. At the top this covers about 1,870 clock nets and about 320 other nets. Without the guard, grounded fill of the release 1.3 rules took the top's flat setup slack from +0.219 to -0.098 ns, on the path from ``beat_valid_reg``, whose long nets are driven by small cells. With the fill at 0.42 um from every other wire and 2 um and 1 um of room for the near-critical nets, it took the worst path of the release 1.4 top, the recovery path of the core reset's buffer chain into ``held_rdata``, from +0.193 to +0.125 ns, which the larger room is for.
+Clock nets and the nets of every path with less than 1.0 ns of setup slack at the slow corner (read from the final stage's parasitics, one worst path to each endpoint, recovery checks of the reset tree included) keep more room. Fill is removed within 2 um of a clock net's shapes on the same layer and within 1 um on the layers above and below, and within 3 um and 2 um of a near-critical net's shapes. The clock nets keep the smaller room, because they cover the whole core and their insertion and skew hold with it. At the top this covers about 1,870 clock nets and about 320 other nets. Without the guard, grounded fill of the release 1.3 rules took the top's flat setup slack from +0.219 to -0.098 ns, on the path from ``beat_valid_reg``, whose long nets are driven by small cells. With the fill at 0.42 um from every other wire and 2 um and 1 um of room for the near-critical nets, it took the worst path of the release 1.4 top, the recovery path of the core reset's buffer chain into ``held_rdata``, from +0.193 to +0.125 ns. With 3 um and 2 um of room it gives +0.149 ns in the release 1.4 run of record.
 
-The fill is floating, as the kit intends. The kit's own fill script was also tried for the metals, on its default spacings, and gave less density on every metal (see the fill record).
+The fill is floating, as the kit intends. In release 1.3 the kit's own fill script was also tried for the metals, on its default spacings, and gave less density on every metal (see the fill record).
 
 Timing with the fill
 --------------------
@@ -114,4 +114,4 @@ The metal fill stands in the filled database as OpenROAD fill shapes, which the 
 Checks
 ------
 
-The sign-off command's ``drc`` and ``lvs`` read the filled GDS of each level, and its density rules the ECO top's. The own check ``check_fill`` holds each filled GDS to the plan: fill only on datatype 22, flat in the top cell and as rectangles, 1 um inside the die, nothing in the keep-out but the supply grid's TopMetal2 (it prints the 0.24 um of cell wells that reach over the keep-out's west edge), no fill within 1 um of the keep-out, no TopMetal2 in the partition, no top fill below TopMetal2 over a partition, no Activ or GatPoly fill over an instance, no Metal1 to Metal4 fill within 1 um of an SRAM, and no fill within 1 um of a port pin on its layer. Its bad-input test needs no layout and runs in CI. ``make signoff`` runs both, and ``make density-report`` gives the density of every layer and window of the ECO top.
+The sign-off command's ``drc`` and ``lvs`` read the filled GDS of each level, and its density rules the ECO top's. The own check ``check_fill`` holds each filled GDS to the plan: fill only on datatype 22, flat in the top cell and as rectangles, 1 um inside the die, nothing in the keep-out but the supply grid's TopMetal2 (it prints the 0.24 um of cell wells that reach over the keep-out's west edge), no fill within 1 um of the keep-out, no TopMetal2 in the partition, no top fill below TopMetal2 over a partition, no Activ or GatPoly fill over an instance, no Metal1 to Metal4 fill within 1 um of an SRAM, and no fill within 1 um of a port pin on its layer. Its bad-input test needs no layout and runs in CI. ``make signoff`` runs both, ``make density-report`` gives the density of every layer and window of the ECO top and of the partition alone, and ``make test-fill-gaps`` holds the fill rules to the gaps that they are designed for.

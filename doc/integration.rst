@@ -24,7 +24,9 @@ Hand-off views
    * - ``lane_quad/lane_quad.v``
      - partition netlist with the decap cells, without fill cells
    * - ``lane_quad/lane_quad_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - partition parasitics, read at the top with ``read_spef -path u_quad<k>``
+     - partition parasitics, read at the top with ``read_spef -path u_quad<k>``, extracted without the fill as the sign-off command extracts
+   * - ``lane_quad/lane_quad_<corner>.grounded_fill.spef``
+     - partition parasitics with its metal fill as grounded metal, at ``slow``, ``typ`` and ``fast``
    * - ``lane_quad/lane_quad_<mode>_<corner>.sdc``
      - stand-alone partition constraints with the port budgets, for ``func`` and ``shift`` at ``slow``, ``typ`` and ``fast``
    * - ``lane_quad/lane_quad_port_budgets.csv``
@@ -38,7 +40,9 @@ Hand-off views
    * - ``mirror_drive/mirror_drive.v``
      - top netlist with the decap cells, with the four partitions as instances of ``lane_quad``
    * - ``mirror_drive/mirror_drive_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - top parasitics
+     - top parasitics, extracted without the fill as the sign-off command extracts
+   * - ``mirror_drive/mirror_drive_<corner>.grounded_fill.spef``
+     - top parasitics with its metal fill as grounded metal, at ``slow``, ``typ`` and ``fast``
    * - ``mirror_drive/mirror_drive_<mode>_<corner>.sdc``
      - stand-alone top constraints, for ``func`` and ``shift`` at ``slow``, ``typ`` and ``fast``
 
@@ -87,6 +91,27 @@ Release 1.3 adds fill to both levels and both tops after their final stages (sec
      - take again: they now list the decap cells (212,334 in the top, 9,815 in each partition), which hold transistors, so that an LVS of the whole chip finds them; the logic is unchanged
    * - LEF, Liberty, SPEF, SDC and port budgets
      - keep: unchanged, the SPEF still without the fill
+
+Release 1.4
+-----------
+
+Release 1.4 draws the metal fill of both levels and both tops with the project's fill rules (section Fill and density), and builds the top's ECO again from the same release 1.1 layout with its repairs kept to the ECO's own nets (``doc/eco.rst``). The function, the pins and ``ID`` (0x4D440002) are those of release 1.2. The partition's and the release 1.1 top's final databases, and with them their LEF, Liberty, SPEF and SDC files, are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4
+   * - GDS of the partition and of both tops
+     - take again: the metal fill is denser, at 0.42 um from drawn metal
+   * - the release top's netlist, SPEF, Liberty and SDC
+     - take again: the ECO placed 378 cells where release 1.2 placed 372, and routed them anew
+   * - the release top's LEF
+     - take again, written from the new database: its pins equal release 1.1's, which ``make handoff`` compares
+   * - ``*.grounded_fill.spef`` of each level
+     - new: parasitics with the metal fill as grounded metal (section Fill and density)
+   * - scan chains
+     - unchanged lengths: 414, 413, 413 and 413 flip-flops in the core chains and 393 in the fabric chain, but take the new netlist for your test patterns
 
 Partition port budgets
 ----------------------
@@ -283,7 +308,7 @@ In the sign-off run of record the strict deck found no gate over a limit in the 
 Fill and density
 ----------------
 
-Both levels and both tops carry their own fill, drawn after their final stages (``doc/fill.rst``). The rows hold decap cells in place of most fill cells, which the netlists list. The metals hold 2 x 5 um rectangles (10 x 5 um on the top metals) of the flow's density fill, and Activ and GatPoly hold the kit's fill squares and bars. The fill is drawn on datatype 22 of each layer, flat in each level's top cell, and it is floating.
+Both levels and both tops carry their own fill, drawn after their final stages (``doc/fill.rst``). The rows hold decap cells in place of most fill cells, which the netlists list. The metals hold the flow's density fill with the project's fill rules: rectangles of 3 x 5 down to 1 x 2 um on Metal2 to Metal5, 0.42 um from drawn metal and 1.0 um from each other, 2 x 5 um on Metal1 at 1.0 um, and 5 x 10 um on the top metals. Activ and GatPoly hold the kit's fill squares and bars. The fill is drawn on datatype 22 of each layer, flat in each level's top cell, and it is floating.
 
 .. list-table::
    :header-rows: 1
@@ -296,54 +321,54 @@ Both levels and both tops carry their own fill, drawn after their final stages (
    * - Activ
      - 1/22
      - 35.68%
-     - 33.57% at (800, 1600)
-     - 37.47% at (1850, 400)
+     - 33.56% at (800, 1600)
+     - 37.46% at (1850, 2000)
    * - GatPoly
      - 5/22
-     - 24.60%
+     - 24.59%
      - 19.88% at (0, 800)
      - 32.95% at (1850, 1600)
    * - Metal1
      - 8/22
-     - 37.42%
+     - 37.41%
      - 35.45% at (1850, 2850)
-     - 39.94% at (1850, 1200)
+     - 39.93% at (1850, 1200)
    * - Metal2
      - 10/22
-     - 30.48%
-     - 25.64% at (1600, 0)
-     - 37.45% at (0, 2400)
+     - 38.99%
+     - 31.45% at (400, 0)
+     - 47.79% at (1850, 2400)
    * - Metal3
      - 30/22
-     - 32.80%
-     - 24.44% at (1850, 2850)
-     - 41.52% at (0, 2400)
+     - 41.05%
+     - 34.46% at (800, 0)
+     - 46.73% at (1850, 800)
    * - Metal4
      - 50/22
-     - 35.72%
-     - 29.13% at (1850, 2850)
-     - 41.79% at (0, 2800)
+     - 43.75%
+     - 35.15% at (400, 0)
+     - 51.89% at (1850, 800)
    * - Metal5
      - 67/22
-     - 35.87%
-     - 30.97% at (400, 0)
-     - 40.26% at (0, 2800)
+     - 51.99%
+     - 45.55% at (400, 0)
+     - 57.26% at (0, 2800)
    * - TopMetal1
      - 126/22
-     - 34.05%
+     - 33.93%
      - 31.11% at (1850, 2850)
-     - 36.79% at (0, 400)
+     - 36.05% at (0, 2800)
    * - TopMetal2
      - 134/22
      - 38.43%
      - 35.98% at (1850, 2800)
      - 39.32% at (400, 0)
 
-The figures come from ``scripts/density_windows.py`` (``make density-report``), run on the release 1.3 top's filled GDS of the run of record after that run, with the windows of 800 x 800 um placed as the kit's density deck places them and given by their lower-left corner in um. The kit's global limits are 35% to 55% for Activ, 15% or more for GatPoly, 35% to 60% for Metal1 to Metal5 and 25% to 70% for the top metals, and its window limits 25% to 65% for Activ and 25% to 75% for Metal1 to Metal5. Metal2 and Metal3 stay under the kit's global minimum of 35%, and one Metal3 window at the keep-out under its 25% (runs/fill.rst). Your chip's fill cannot raise them inside the block's outline.
+The figures come from ``scripts/density_windows.py`` (``make density-report``), run on the release 1.4 top's filled GDS of the run of record after that run, with the windows of 800 x 800 um placed as the kit's density deck places them and given by their lower-left corner in um. The kit's global limits are 35% to 55% for Activ, 15% or more for GatPoly, 35% to 60% for Metal1 to Metal5 and 25% to 70% for the top metals, and its window limits 25% to 65% for Activ and 25% to 75% for Metal1 to Metal5. Every layer and window meets them, and the kit's density deck in the release top's sign-off gave the same global figures. Activ (35.68%) and Metal1 (37.41%) hold the least margin, and both come from the rows' cells and decaps, which your fill cannot raise inside the block's outline.
 
 The chip's fill may add nothing inside the block's outline except in the keep-out, where you place the monitor. The block's fill keeps 1 um inside its die's edge, 1 um from the keep-out on the metals and 1.5 um on Activ and GatPoly, so your shapes beside the block and in the keep-out need only the kit's usual spacing. The cells of the rows that end at the keep-out's west edge reach 0.24 um into it with NWell and 0.07 um with pSD, from y = 3398 to 3633 um. Keep your monitor's wells and devices the kit's spacing away from that band. Inside each partition the fill keeps 1 um inside its core, so the bands along the partition's south and north edges, which its abstract leaves open, hold no partition fill.
 
-The SPEF files in the hand-off are extracted without the fill, as the sign-off command extracts. The fill was counted in timing by an extraction of each level with its metal fill as grounded metal (``scripts/fill_extract.tcl``), and flat timing, the clock report and clock slew were run on those parasitics too (release 1.3 record). The fill keeps 2 um from every clock net and from the nets of paths with less than 1.0 ns of setup slack, and 1 um on the layers above and below them.
+The plain SPEF files in the hand-off are extracted without the fill, as the sign-off command extracts, and they are the ones that the sign-off figures and the timing views come from. Each level also comes with parasitics of its metal fill as grounded metal (``*.grounded_fill.spef``, from ``scripts/fill_extract.tcl``). In these each net's coupling to the fill is part of its capacitance to ground, and the files hold the same nets as the plain ones. Grounded fill is pessimistic for setup and for the clock's insertion, since the kit's fill floats. Use them as a bound on the fill's effect, for setup and for clock insertion and skew, and take the plain files for hold and for anything that must match the sign-off figures. The release record gives flat timing, the clock report and clock slew on both. The fill keeps 2 um from every clock net on its layer and 1 um on the layers above and below, and 3 um and 2 um from the nets of paths with less than 1.0 ns of setup slack.
 
 Changes that need a new sign-off
 --------------------------------

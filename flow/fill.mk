@@ -105,8 +105,11 @@ test-fill-gaps:
 .PHONY: test-fill-gaps
 
 # Density of the release top's filled GDS, with the windows that the kit's deck judges
-density-report: $(BUILD)/mirror_drive_eco/6_fill.gds
-	@mkdir -p $(BUILD)/mirror_drive_eco/reports
+# The partition's figures are its own, alone, which no density rule judges.
+density-report: $(BUILD)/mirror_drive_eco/6_fill.gds $(BUILD)/lane_quad/6_fill.gds
+	@mkdir -p $(BUILD)/mirror_drive_eco/reports $(BUILD)/lane_quad/reports
 	python3 scripts/density_windows.py --gds $< --top $(TOP) --out $(BUILD)/mirror_drive_eco/reports/6_fill.density.txt
+	python3 scripts/density_windows.py --gds $(BUILD)/lane_quad/6_fill.gds --top lane_quad \
+	  --out $(BUILD)/lane_quad/reports/6_fill.density.txt
 
 .PHONY: density-report

@@ -10,8 +10,8 @@ The change
 
 Synthesis of the patched RTL gives 6,599 cells against 6,322 (release 1.1), an estimate of 277 cells and a budget of 415. The first patch left the AHB slave's map at index 13, so the register could not be reached from the bus. The review found it on the RTL and the patched bench on its first run (review row E1). The fix moved the estimate from 309 to 277 cells, because synthesis no longer kept a register that nothing could write.
 
-Cells added
------------
+Cells added in release 1.2
+--------------------------
 
 The sign-off command counts 372 cells added, 0 removed, 0 resized and 0 moved, with 819 nets rerouted. It leaves fill cells out, and the 23 antenna diodes, which the netlist lists, are not counted either. By kind, from the two final netlists:
 
@@ -163,9 +163,66 @@ Release 1.1 figures are those of its run of record (``runs/release_1.1.rst``). T
 
 The worst core setup path moved from ``u_bist.u_march.mismatch[34]_reg`` (+0.365 ns, unchanged) to ``lk_data[37]_reg`` (+0.219 ns). Its start, ``beat_valid_reg``, drives a long net whose extracted load rose from 0.183 to 0.215 pF. That adds 0.115 ns at its output and slows the next stages by its slew, so the path arrives 0.244 ns later. No pin of that net was touched, and its wiring is the same as in release 1.1 (the same Metal2 to Metal5 segments, 883.7 um in all), but the ECO routed a new net on the next Metal4 track. The ECO stage's ``repair_design`` runs on the whole design with the start cells locked, and it inserted ``wire7483`` (``buf_8``) on ``net6695``, a release 1.1 net that carries ``u_buffer.port_address[3]`` to ``B_ADDR[3]`` of ``u_buffer.g_sram[1]`` and ``g_sram[5]``. Its output ``net7465`` runs on Metal4 at x = 146.40 um from y = 662.76 to 1044.00 um, 0.28 um from the ``beat_valid`` wire at x = 146.88 um over 374.64 um. That coupling is 28.9 fF nominal (32.4 fF at the slow corner), the ground capacitance fell by 0.2 fF, and no other coupling of the net changed by more than 0.01 fF. In release 1.1, ``net6695`` took its vertical stretches at x = 47 to 75 um and did not couple to ``beat_valid``. Three more repair buffers (``wire7481``, ``wire7482`` and ``wire7484``) were placed on release 1.1 nets in the same way, so the repair was not limited to the new nets as the ECO plan says. Two later nets of the path, ``net3865`` and ``net3863``, also gained 4.0 and 6.6 fF at the slow corner from new park nets (``net7475`` and ``channel_park[10]``) beside them on Metal3. These figures come from ``scripts/net_parasitics.tcl`` on the two final databases, run after release 1.2 (see the release 1.3 record); the sign-off command's own extraction of the ECO top shows the same coupling.
 
+Release 1.4
+-----------
+
+Release 1.4 builds the ECO again from the same start, the release 1.1 top's final database (MD5 7ec24ee9), with its repairs kept to the ECO's own nets (``doc/eco.rst``). The function and ``ID`` (0x4D440002) do not change. The release 1.4 ECO database (``6_final.odb``, MD5 9e373a2f in the run of record and in the development build) therefore differs from release 1.2's (f0817af2), which stays buildable from commit 0b3e70f. The figures below come from the run of record (``runs/release_1.4.rst``).
+
+Both repairs ran with 13,123 release 1.1 nets held, and with the 322 release 1.1 nets that the new pins load or drive and the 340 new nets open. The first stage's slew and fanout repair added 27 ``buf_8``, all on new nets (the bits of ``channel_park`` to the code forcing gates), and none of ``wire7481`` to ``wire7484`` of release 1.2 was inserted. The repairs touched these release 1.1 nets, each loaded by a new pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - New pin that loads it
+     - Violation
+     - Repair
+   * - ``net5474`` (``hwdata``, from ``input5474``)
+     - D of a new write-data flip-flop
+     - fanout 9 against the limit of 8
+     - ``fanout7508`` (``buf_1``) takes part of the loads
+   * - Q nets of ``dac0``, ``dac1``, ``dac4``, ``dac8``, ``dac9`` and ``dac12_code[6]_reg``
+     - SCD of the first ``park_field`` flip-flop of a chain hop
+     - fast hold under the repair's 0.08 ns margin
+     - one ``dlygate4sd3_1`` ahead of each new scan input (``hold7519`` to ``hold7524``)
+   * - Q nets of ``u_control.u_register_bank.flash_errors[0]``, ``[3]`` and ``[13]_reg``
+     - SCD of a ``channel_park`` flip-flop
+     - fast hold under the margin
+     - ``hold7515``, ``hold7517`` and ``hold7518``
+
+One more delay cell, ``hold7516``, sits on a new net, between ``g_row[2].u_code.park_field[0]_reg`` and the scan input of ``dac8_code[5]_reg``. No endpoint was left under the margin, so the hold stage's delay-cell step inserted nothing.
+
+The new flip-flops of nine far or full release 1.1 leaves hang on copies of their leaves' drivers, ``clkbuf_eco_park_leaf[1]`` to ``[9]``, beside the drivers on their input nets: the rows' east leaves took four or five park flip-flops each, 200 to 604 um away, and four south leaves two to nine ``CHANNEL_PARK`` flip-flops up to 166 um away.
+
+``scripts/eco/start_nets.tcl`` compares every signal net of the start with the ECO's final database. Of the release 1.1 nets, 13,017 are as they were, 323 have new or changed pins (those above, the scan hops and the leaves), none was removed and none is left marked. The detailed router, which routes the new and repaired nets, also moved the wires of 105 release 1.1 nets whose pins did not change, 26 of them clock nets, to clear the new routes. OpenROAD's router has no way to keep other nets' wires, and this stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Release 1.4
+   * - cells added, sign-off count (diodes and fill left out)
+     - -
+     - 372
+     - 378
+   * - flat setup, ``func``, slow, without the fill
+     - +0.365 ns
+     - +0.219 ns
+     - +0.193 ns (+0.149 ns with the fill)
+   * - worst flat setup path
+     - ``u_bist.u_march.mismatch[34]_reg``
+     - from ``beat_valid_reg``
+     - the core reset's recovery path into ``held_rdata``
+   * - core insertion and skew, slow, flow's report
+     - 4.518 ns, 0.322 ns
+     - 4.529 ns, 0.333 ns
+     - 4.533 ns, 0.336 ns
+
 What was run and what was not
 -----------------------------
 
-Run on the development build, each passing: the ECO's stages, an earlier version of them twice from the same start at eight threads with byte-identical databases, and the release version again in the run of record with a database byte-identical to this build's; ``signoff run`` on ``signoff/mirror_drive_eco.toml`` (31 checks passed and ``record`` failed for want of a row, then ``--record``); every own check of the top on the ECO (``make own-checks-mirror_drive_eco``); the ECO's views with ``check_abstract.tcl`` and the comparison of both tops' LEF pins. Mutants on the ECO's configuration: 28 of 30 caught and 19 of 20 in control logic, coverage 98.5% of lines and 98.3% of branches.
+For release 1.2, run on the development build, each passing: the ECO's stages, an earlier version of them twice from the same start at eight threads with byte-identical databases, and the release version again in the run of record with a database byte-identical to this build's; ``signoff run`` on ``signoff/mirror_drive_eco.toml`` (31 checks passed and ``record`` failed for want of a row, then ``--record``); every own check of the top on the ECO (``make own-checks-mirror_drive_eco``); the ECO's views with ``check_abstract.tcl`` and the comparison of both tops' LEF pins. Mutants on the ECO's configuration: 28 of 30 caught and 19 of 20 in control logic, coverage 98.5% of lines and 98.3% of branches.
 
-Not run: the kit's density rules and fill, as for release 1.1.
+Not run in release 1.2: the kit's density rules and fill, as for release 1.1. For release 1.4 the ECO's stages, ``signoff run`` on the release top and every own check ran in the run of record (``runs/release_1.4.rst``), and ``scripts/eco/start_nets.tcl`` on its databases after it.

@@ -14,13 +14,13 @@ What was run
      - Result
    * - ``make signoff``, ``THREADS=8`` (each top's flow and the ECO at six threads, the sign-off runs one level at a time at eight, the own checks beside them at three)
      - fresh clone of acf45a4, empty ``build/``
-     - SIGNOFF PASS on ``lane_quad`` (30 checks) and ``mirror_drive`` (31 checks), each on its filled GDS, and SIGNOFF OPEN on ``mirror_drive_eco`` (31 checks passed, ``drc`` open on the three density rules of ``signoff/pending``), every own check of all three passed, in 125 minutes (``runs/excerpts/signoff_*.txt``, ``runs/excerpts/own_checks.txt``)
+     - SIGNOFF PASS on ``lane_quad`` (30 checks) and ``mirror_drive`` (31 checks), each on its filled GDS, and SIGNOFF OPEN on ``mirror_drive_eco`` (31 checks passed, ``drc`` open on the three density rules of ``signoff/pending``), every own check of all three passed, in 125 minutes (``runs/excerpts/acf45a4/signoff_*.txt``, ``runs/excerpts/acf45a4/own_checks.txt``)
    * - ``signoff run --release`` on ``signoff/lane_quad.toml`` (``-j 3``), started once the partition's run of ``make signoff`` had passed, then on ``signoff/mirror_drive.toml`` and ``signoff/mirror_drive_eco.toml`` (``-j 4`` each, side by side, once ``make signoff`` had ended)
      - the same clone and build
-     - SIGNOFF PASS on ``lane_quad`` and ``mirror_drive``; SIGNOFF FAIL on ``mirror_drive_eco``, whose 31 other checks passed, because a release run allows no open item and ``drc`` holds the three density rules (``runs/excerpts/release_*.txt``)
+     - SIGNOFF PASS on ``lane_quad`` and ``mirror_drive``; SIGNOFF FAIL on ``mirror_drive_eco``, whose 31 other checks passed, because a release run allows no open item and ``drc`` holds the three density rules (``runs/excerpts/acf45a4/release_*.txt``)
    * - ``make handoff``
      - the same clone and build, after the release runs
-     - ``PASS handoff: 46 files, 375.5 MB in build/handoff, commit acf45a4 (clean)`` in 3 minutes, with the filled GDS and the netlists with the decap cells of the partition and both tops, both tops' abstracts passing ``check_abstract.tcl`` and their LEF pins equal (``runs/excerpts/handoff_manifest.txt``)
+     - ``PASS handoff: 46 files, 375.5 MB in build/handoff, commit acf45a4 (clean)`` in 3 minutes, with the filled GDS and the netlists with the decap cells of the partition and both tops, both tops' abstracts passing ``check_abstract.tcl`` and their LEF pins equal (``runs/excerpts/acf45a4/handoff_manifest.txt``)
    * - ``make density-report`` (``scripts/density_windows.py``)
      - the same build, after the run
      - the density figures below
@@ -36,7 +36,7 @@ The final databases of the run of record are byte-identical to those of release 
 Figures
 -------
 
-The own checks of ``make signoff`` ran on both tops with the final parasitics and again with the fill's (``runs/excerpts/mirror_drive_eco/`` and ``runs/excerpts/mirror_drive_eco_fill/``). Without fill they equal release 1.2's, since the databases are the same.
+The own checks of ``make signoff`` ran on both tops with the final parasitics and again with the fill's (``runs/excerpts/acf45a4/mirror_drive_eco/`` and ``runs/excerpts/acf45a4/mirror_drive_eco_fill/``). Without fill they equal release 1.2's, since the databases are the same.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,7 @@ The own checks of ``make signoff`` ran on both tops with the final parasitics an
      - 0.298 ns
      - 0.299 ns
 
-The release 1.1 top, filled the same way, gave flat setup +0.365 ns without fill and +0.361 ns with it at the slow corner (``func``), fast hold +0.032 and +0.039 ns, and core insertion 4.629 and 4.640 ns with 0.345 ns of skew both ways (``runs/excerpts/own_checks.txt``).
+The release 1.1 top, filled the same way, gave flat setup +0.365 ns without fill and +0.361 ns with it at the slow corner (``func``), fast hold +0.032 and +0.039 ns, and core insertion 4.629 and 4.640 ns with 0.345 ns of skew both ways (``runs/excerpts/acf45a4/own_checks.txt``).
 
 .. code-block:: text
 
@@ -84,7 +84,7 @@ The release 1.1 top, filled the same way, gave flat setup +0.365 ns without fill
    own checks of mirror_drive: all passed
    own checks of mirror_drive_eco: all passed
 
-The kit's density deck gave 30.481%, 32.801% and 24.437% for the three open rules (``build/signoff/mirror_drive_eco/drc/density.lyrdb``), and took 1,025 seconds of the ``drc`` check's 2,546. The reasons in ``signoff/pending`` at the release commit still gave the development build's figures (30.51%, 32.82% and 24.56%), which the run of record printed. They were brought to the run of record's figures afterwards. The density of every layer and window is in ``runs/excerpts/density_mirror_drive_eco.txt``.
+The kit's density deck gave 30.481%, 32.801% and 24.437% for the three open rules (``build/signoff/mirror_drive_eco/drc/density.lyrdb``), and took 1,025 seconds of the ``drc`` check's 2,546. The reasons in ``signoff/pending`` at the release commit still gave the development build's figures (30.51%, 32.82% and 24.56%), which the run of record printed. They were brought to the run of record's figures afterwards. The density of every layer and window is in ``runs/excerpts/acf45a4/density_mirror_drive_eco.txt``.
 
 The partition's and the release 1.1 top's ``drc`` and ``lvs`` passed on their filled GDS, with the decap cells and the fill. ``record`` passed on every level against ``runs/signoff.csv`` unchanged: the decap cells' leakage took the release 1.1 top's power from 13.12 to 13.31 mW and the partition's from 1.478 to 1.485 mW, within the record's 2%. The top's static drop fell from 0.115% to 0.106%. After the run, ``signoff run --only power --record`` on each level of the same build renewed the power rows of ``runs/signoff.csv`` to 1.4851, 13.3098 and 13.5339 mW (partition, release 1.1 top, release 1.3 top), the only figures of the record that the fill moved.
 
