@@ -10,7 +10,9 @@ The change to the RTL and the bench is kept as two patches, ``eco/rtl.patch`` an
 
 In the patched RTL the register bank holds ``CHANNEL_PARK`` at index 14 and answers reads of it, ``ID`` reads 0x4D440002, and the AHB slave maps index 14, which release 1.1 answered as an unmapped address. Each row's ``code_output`` keeps a copy of its four park bits, taken when ``field_go`` is high, which selects 2048 or the captured code ahead of the 48 DAC code registers of the row. Synthesis keeps bits 15 to 11 of the held write data, which the release 1.1 top removed because nothing read them.
 
-Synthesis of the patched RTL with the top's script gives 6,599 cells against 6,322 for release 1.1 (``synth_stat.txt`` of each build), so the change is estimated at 277 cells: 37 flip-flops, 2 clock gates and about 240 gates and buffers. The ECO's cell budget is one and a half times that, 415 cells, a goal of its sign-off.
+Release 1.5 adds to the same patches the mend of three crossings, whose registers the other domain's reset cleared while that domain could still be reading them (see Crossing registers and resets below).
+
+Synthesis of the channel park RTL with the top's script gives 6,599 cells against 6,322 for release 1.1 (``synth_stat.txt`` of each build), so that change was estimated at 277 cells: 37 flip-flops, 2 clock gates and about 240 gates and buffers. The crossing mend adds one flip-flop and ties the reset pins of 318 flip-flops, which at the fanout limit of eight needs at least 40 tie cells, so it is estimated at 41 cells and the whole change at 318. The ECO's cell budget is one and a half times that, 477 cells, a goal of its sign-off.
 
 Logic
 -----
@@ -47,6 +49,55 @@ The ECO adds the logic by hand, cell by cell, to the nets of the routed top, whi
 
 The flip-flops are the kit's scan flip-flop with reset, as every register of the top is after scan insertion. The release 1.1 netlist leaves the multiplexer of a register with an enable to synthesis, which maps most enables to clock gates. The ECO uses multiplexers on free-running leaves instead, so that the clock tree gains no gate. The slew and load repair, the scan hops and the hold stage add buffers beyond the table, which the run record counts.
 
+Crossing registers and resets
+-----------------------------
+
+Three registers that one domain reads directly, without a synchronizer, were cleared by the other domain's reset, which falls at any time. The core kept reading a calibration FIFO word until its two-stage copy of ``hresetn`` cleared the read side, so a fabric reset in that window made the load's last word read as 0 and still completed the load. The register bridge's held index, write flag and write data were cleared by the fabric reset while the core could be decoding them in the edge that serves the request, so bits cleared at different times through the reset tree could decode as another register. The held read data was cleared by the core reset while the fabric could be capturing it. In the patched RTL none of them has a reset. They change only on their own domain's clock, when a request or a word is written, and the reading domain stops reading them through its own copy of the other reset.
+
+With the held attributes kept through a fabric reset, the request toggle that the reset pulls back would replay the last request if the core saw it before its copy of the reset. The request synchronizer therefore has three stages, as the FIFO's write pointer has, so that the change reaches the core at least one edge after the copy. A register access takes at most one more ``hclk`` cycle.
+
+.. list-table:: Crossings of the release top and their resets
+   :header-rows: 1
+
+   * - Crossing
+     - Cleared by
+     - How the reader stops before the clear
+   * - calibration FIFO words, fabric to core
+     - nothing (release 1.5)
+     - the words change only when written, and the core reads only behind the synchronized write pointer
+   * - FIFO write pointer, fabric to core
+     - fabric reset
+     - three-stage synchronizer against the two-stage copy of ``hresetn``, which clears the read side
+   * - FIFO read pointer, core to fabric
+     - core reset
+     - two-stage synchronizer; the fabric's copy of the core reset clears the write side, and words written meanwhile are discarded with the load
+   * - register index, write flag and write data, fabric to core
+     - nothing (release 1.5)
+     - held from the request until its acknowledge, decoded only in the edge that serves the request
+   * - register request toggle, fabric to core
+     - fabric reset
+     - three-stage synchronizer (release 1.5) against the two-stage copy of ``hresetn``, which stops the core serving accesses
+   * - register read data, core to fabric
+     - nothing (release 1.5)
+     - captured when the synchronized acknowledge changes; a core reset ends the transfer with ERROR
+   * - register acknowledge toggle, core to fabric
+     - core reset, and the copy of ``hresetn``
+     - two-stage synchronizer and two more edges before the transfer ends, in which the fabric's copy of the core reset turns the response to ERROR
+   * - half fill toggles and BIST hold acknowledge, link to core
+     - link reset
+     - two-stage synchronizers, masked by the two-stage copy of ``ts_rst_n``
+   * - half free toggles and BIST hold, core to link
+     - core reset
+     - two-stage synchronizers, masked by the receiver's two-stage copy of ``core_rst_n``
+   * - receiver errors, link to core
+     - link reset
+     - request and acknowledge handshake whose change waits one edge before it becomes a pulse
+   * - interrupt, core to fabric
+     - core reset
+     - two-stage synchronizer of a level
+
+In the layout the mend is an ECO on the same database as the channel park. The new middle stage of the request synchronizer (``u_control.u_register_bridge.u_request_sync.stage[1]_reg``) stands between the first stage and ``request_synced_reg``, on the nearest free-running core leaf and in a core chain. The flip-flops whose reset pin the synthesis of the patched RTL ties are read from that synthesis (``flow/mirror_drive_eco/crossing.tcl``). Release 1.1's synthesis named the FIFO's words with their reset as one vector, so word w bit b there is ``storage[32 w + b]``. A reset buffer whose whole branch drives only such pins gets its input from a tie cell beside it, so that the branch keeps its wires: 280 pins lie behind 11 such buffers. The other 38 pins go to tie cells of their own, each for up to eight flip-flops near each other, 16 tie cells in all. The reset nets that lose flip-flops are routed again.
+
 Placement
 ---------
 
@@ -64,7 +115,7 @@ Routing and repair
 
 The ECO stage (``flow/mirror_drive_eco/park.tcl``) adds, places and stitches the cells, repairs slew, load and fanout with every start cell locked, and routes the new and changed nets by an incremental global route and the detailed router, with antenna diodes where a net comes near its limit. It stops if a start cell was removed, resized or moved.
 
-Both repairs work on the ECO's nets alone. Before each repair the stage reads the release 1.1 top's final database into a database of its own, and every net of the design that has the same name and the same pins there is marked as not to be touched. The nets that the ECO adds and the release 1.1 nets that its new pins load or drive (a flip-flop's Q net that now also drives a new scan input, a clock leaf with new flip-flops) stay open to the repair, and the marks are taken off before the database is written. Each stage lists the open nets (``reports/<stage>.open_nets.txt``), and the first stage lists the cells that its repair added, with the nets on their pins (``reports/6_4_park.repair_cells.txt``). The repair judges nets by placement estimates, and in release 1.2, when it ran on the whole design, it put four buffers on long release 1.1 nets that no ECO pin loads and routed them again, one of them beside ``beat_valid``. The marks hold the repairs only. The detailed router still moves the wires of release 1.1 nets beside the new routes to clear them (105 nets in release 1.4, 26 of them clock nets), since OpenROAD's router has no way to keep other nets' wires, and ``scripts/eco/start_nets.tcl`` lists every release 1.1 net that the ECO changed. The ECO's hold stage (``flow/mirror_drive_eco/hold.tcl``) extracts those routes, repairs slew and hold at both corners to a margin of 0.08 ns, above which every path of release 1.1 lies (its worst fast hold in the flow is +0.101 ns), so only the ECO's paths take buffers, and routes the new nets again. Where the hold repair leaves an endpoint under the margin without inserting a cell (OpenROAD's RSZ-0064), a delay cell is put ahead of it, if its net is open to the repair and the endpoint has 1.0 ns of setup slack at the slow corner. With a buffer behind each far leaf this took 15 scan inputs of new flip-flops, and with the copies of the leaf drivers it takes none. It writes the repaired cells to ``reports/6_4_hold.repairs.txt`` and stops when extracted fast hold is under 0.05 ns. The top's own final stage then fills, extracts every corner and writes the database, DEF, netlist and parasitics, and the GDS and views are written as for release 1.1. Rerun from the same start at one thread count, the stages give the same bytes.
+Both repairs work on the ECO's nets alone. Before each repair the stage reads the release 1.1 top's final database into a database of its own, and every net of the design that has the same name there and no pin that it lacked there is marked as not to be touched, since a net that has only lost loads drives less than before. The nets that the ECO adds and the release 1.1 nets that its new pins load or drive (a flip-flop's Q net that now also drives a new scan input, a clock leaf with new flip-flops) stay open to the repair, and the marks are taken off before the database is written. Each stage lists the open nets (``reports/<stage>.open_nets.txt``), and the first stage lists the cells that its repair added, with the nets on their pins (``reports/6_4_park.repair_cells.txt``). The repair judges nets by placement estimates, and in release 1.2, when it ran on the whole design, it put four buffers on long release 1.1 nets that no ECO pin loads and routed them again, one of them beside ``beat_valid``. The marks hold the repairs only. The detailed router still moves the wires of release 1.1 nets beside the new routes to clear them (105 nets in release 1.4, 26 of them clock nets), since OpenROAD's router has no way to keep other nets' wires, and ``scripts/eco/start_nets.tcl`` lists every release 1.1 net that the ECO changed. The ECO's hold stage (``flow/mirror_drive_eco/hold.tcl``) extracts those routes, repairs slew and hold at both corners to a margin of 0.08 ns, above which every path of release 1.1 lies (its worst fast hold in the flow is +0.101 ns), so only the ECO's paths take buffers, and routes the new nets again. Where the hold repair leaves an endpoint under the margin without inserting a cell (OpenROAD's RSZ-0064), a delay cell is put ahead of it, if its net is open to the repair and the endpoint has 1.0 ns of setup slack at the slow corner. With a buffer behind each far leaf this took 15 scan inputs of new flip-flops, and with the copies of the leaf drivers it takes none. The hold stage's slew, load and fanout repair uses only buffers of drive 8 and up. A reset net of release 1.1 that lost a flip-flop is routed again, and its new antenna diodes took one core reset net over the fanout limit. That net spans the die, and the small buffer that the repair first chose took the core reset's recovery paths from +0.347 to -0.046 ns in the flow's timing. It writes the repaired cells to ``reports/6_4_hold.repairs.txt`` and stops when extracted fast hold is under 0.05 ns. The top's own final stage then fills, extracts every corner and writes the database, DEF, netlist and parasitics, and the GDS and views are written as for release 1.1. Rerun from the same start at one thread count, the stages give the same bytes.
 
 Sign-off
 --------

@@ -9,6 +9,28 @@
  
    state_t      state;
    state_t      next_state;
+--- a/rtl/cal_fifo.sv
++++ b/rtl/cal_fifo.sv
+@@ -42,14 +42,11 @@
+     .gated_clk   (storage_clk)
+   );
+ 
+-  always_ff @(posedge storage_clk or negedge write_rst_n) begin
+-    if (!write_rst_n) begin
+-      for (int i = 0; i < DEPTH; i++) begin
+-        storage[i] <= 32'd0;
+-      end
+-    end else begin
+-      storage[write_pointer[2:0]] <= write_data;
+-    end
++  // Keep the words out of the fabric reset
++  // The core reads a stored word until its copy of the fabric reset clears
++  // the read side, two or three core edges after hresetn falls.
++  always_ff @(posedge storage_clk) begin
++    storage[write_pointer[2:0]] <= write_data;
+   end
+ 
+   // Advance the write pointer
 --- a/rtl/code_output.sv
 +++ b/rtl/code_output.sv
 @@ -4,6 +4,8 @@
@@ -155,3 +177,117 @@
        default: begin
          access_rdata = 32'd0;
        end
+--- a/rtl/register_bridge.sv
++++ b/rtl/register_bridge.sv
+@@ -33,26 +33,26 @@
+   logic [31:0] held_wdata;
+   logic [31:0] held_rdata;
+ 
+-  // Launch a request and hold its attributes
+-  // The held registers change only with a new request, after the previous
+-  // acknowledge has returned, so the core samples them while stable.
++  // Launch a request
+   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+     if (!fabric_rst_n) begin
+       request_toggle <= 1'b0;
+-      held_index     <= 4'd0;
+-      held_write     <= 1'b0;
+-      held_wdata     <= 32'd0;
+-    end else begin
+-      if (!core_alive) begin
+-        request_toggle <= 1'b0;
+-      end else if (request) begin
+-        request_toggle <= !request_toggle;
+-      end
+-      if (request) begin
+-        held_index <= request_index;
+-        held_write <= request_write;
+-        held_wdata <= request_wdata;
+-      end
++    end else if (!core_alive) begin
++      request_toggle <= 1'b0;
++    end else if (request) begin
++      request_toggle <= !request_toggle;
++    end
++  end
++
++  // Hold the request's attributes outside the fabric reset
++  // They change only with a new request, after the previous acknowledge has
++  // returned. A fabric reset does not move the core edge that serves a
++  // request already under way, so they must stay stable through it.
++  always_ff @(posedge fabric_clk) begin
++    if (request) begin
++      held_index <= request_index;
++      held_write <= request_write;
++      held_wdata <= request_wdata;
+     end
+   end
+ 
+@@ -65,10 +65,9 @@
+   );
+ 
+   // Capture the read data and end the transfer two edges later
+-  // A core reset clears held_rdata at once, and can pull the acknowledge
+-  // back so that it looks like one, but reaches core_alive two or three
+-  // edges later. The two edges let the slave end every transfer whose data
+-  // such a reset may have cleared with ERROR.
++  // A core reset can pull the acknowledge back so that it looks like one,
++  // but reaches core_alive two or three edges later. The two edges let the
++  // slave end every transfer that such a reset cuts with ERROR.
+   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+     if (!fabric_rst_n) begin
+       acknowledge_delayed <= 2'b00;
+@@ -84,7 +83,12 @@
+   assign request_done = (acknowledge_delayed[1] == request_toggle);
+ 
+   // Bring the request into the core
+-  sync_bit u_request_sync (
++  // A fabric reset pulls the request back. The third stage keeps that change
++  // from showing as a new request, which would replay the held attributes,
++  // before the fabric reset copy has stopped the core serving accesses.
++  sync_bit #(
++    .STAGES (3)
++  ) u_request_sync (
+     .clk   (core_clk),
+     .rst_n (core_rst_n),
+     .d     (request_toggle),
+@@ -92,9 +96,6 @@
+   );
+ 
+   // Serve the access in one core cycle
+-  // A fabric reset can pull the request back one edge before its copy
+-  // clears this side. The held attributes are reset with it, so that stray
+-  // access is a read of ID and changes nothing.
+   assign access       = fabric_alive && (request_synced != acknowledge_toggle);
+   assign access_index = held_index;
+   assign access_write = held_write;
+@@ -103,16 +104,19 @@
+   always_ff @(posedge core_clk or negedge core_rst_n) begin
+     if (!core_rst_n) begin
+       acknowledge_toggle <= 1'b0;
+-      held_rdata         <= 32'd0;
+-    end else begin
+-      if (!fabric_alive) begin
+-        acknowledge_toggle <= 1'b0;
+-      end else if (access) begin
+-        acknowledge_toggle <= request_synced;
+-      end
+-      if (access && !held_write) begin
+-        held_rdata <= access_rdata;
+-      end
++    end else if (!fabric_alive) begin
++      acknowledge_toggle <= 1'b0;
++    end else if (access) begin
++      acknowledge_toggle <= request_synced;
++    end
++  end
++
++  // Hold the read data outside the core reset
++  // The fabric captures it when it sees the acknowledge change, and a core
++  // reset can make that change at any time.
++  always_ff @(posedge core_clk) begin
++    if (access && !held_write) begin
++      held_rdata <= access_rdata;
+     end
+   end
+ 

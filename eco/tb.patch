@@ -107,10 +107,248 @@
      unmapped[1] = 12'h03C;
      unmapped[2] = 12'h040;
      unmapped[3] = 12'h100;
-@@ -3560,6 +3588,337 @@
+@@ -3524,6 +3552,7 @@
+     int trial;
+     int errors;
+     int okays;
++    real offsets [$];
+     trial = 0;
+     errors = 0;
+     okays = 0;
+@@ -3557,8 +3586,566 @@
+     wait_fields_received(1, "cal_reset");
+     flash_field("cal_reset field 301");
+     wait_fields_done("cal_reset field 301");
++
++    // Sweep hresetn across the last write of a load, short form
++    // One reset falls 6 ns after edge A + 1, and three fall 1, 5 and 9 ns
++    // after edge A + 2, where the last OKAY ends. The run load_reset sweeps
++    // every offset.
++    note("cal_reset: fabric reset around the last CAL_DATA write of a load, then a refused flash or every code of a field");
++    offsets.push_back(fabric_period + 6.0);
++    for (int i = 0; i < 3; i++) begin
++      offsets.push_back(2.0 * fabric_period + 1.0 + 4.0 * i);
++    end
++    load_reset_sweep(offsets, 320, "cal_reset");
    endtask
  
- 
++  // ------------------------------------------------------------------
++  // Fabric reset around the last CAL_DATA write of a load
++
++  localparam real LOAD_RESET_LENGTH = 120.0;
++
++  // Load a partition with all 4,096 words back to back and drop hresetn for
++  // 120 ns, offset ns after hclk edge A that takes the last write. The load
++  // must either abort, so that a flash is refused as NOT_READY, or complete
++  // with every word as written, which the next field checks code by code.
++  task automatic load_reset_point(string label, int partition, int seed, int image, real offset, output bit completed,
++                                  output bit passed);
++    string what;
++    string side;
++    string write_result;
++    string outcome;
++    string verdict;
++    int id;
++    int resp;
++    int waits;
++    int count;
++    int failures_before;
++    logic [31:0] rdata;
++    logic [31:0] status;
++    logic [31:0] irq_status;
++    logic [3:0] valid_expected;
++    longint edge_a;
++    longint address_edge;
++    longint end_edge;
++    realtime edge_time;
++    string shape;
++    bit okay_seen;
++    real phase;
++    longint words_before;
++    int waits_before;
++    int words;
++
++    side = (offset < 2.0 * fabric_period) ? "before" : "after";
++    what = $sformatf("%s: partition %0d, hresetn falls %0.2f ns after edge A, %0.2f ns %s edge A+2", label, partition,
++                     offset, (offset < 2.0 * fabric_period) ? 2.0 * fabric_period - offset : offset - 2.0 * fabric_period,
++                     side);
++    failures_before = failures;
++    completed = 1'b0;
++    passed = 1'b0;
++    valid_expected = 4'd0;
++    for (int k = 0; k < 4; k++) begin
++      valid_expected[k] = (k != partition) && (partition_seed[k] >= 0);
++    end
++
++    // Keep a full field coming for the flash
++    if (full_fields.size() == 0 && tile_jobs.size() == 0 && !tile_busy) begin
++      send_field(image);
++    end
++
++    // Start the load
++    reg_write(REG_IRQ_STATUS, IRQ_LOAD_DONE);
++    start_load(partition, what);
++    reg_check(REG_STATUS, ST_LOAD_ACTIVE, ST_LOAD_ACTIVE | (32'h1 << partition), {what, ": load granted"});
++
++    // Queue the 4,096 words, the last one watched
++    words_before = cal_data_done;
++    waits_before = cal_data_waits;
++    push_cal_words(partition, seed, 0, CAL_WORDS - 1, 1'b0);
++    id = ahb_push(REG_CAL_DATA, 1'b1, cal_word(seed, load_lane(partition, CAL_WORDS - 1), load_cycle(CAL_WORDS - 1)),
++                  3'd2, 1'b1, 1'b0, 1'b0, 2'b10);
++
++    // Find edge A, the next rise with the last write in its address phase and hready high
++    count = 0;
++    do begin
++      @(negedge hclk);
++      #(0.1);
++      count++;
++    end while (!(address_valid && address_phase.id == id && hready) && count < 3 * CAL_WORDS);
++    if (count >= 3 * CAL_WORDS) begin
++      fail($sformatf("%s: the last write never reached its address phase", what));
++      return;
++    end
++    edge_a = fabric_edge + 1;
++    edge_time = $realtime - 0.1 + fabric_period / 2.0;
++    phase = fabric_phase;
++
++    // Drop hresetn, and sample the response that edge A + 2 sees
++    fork
++      begin
++        #(edge_time + offset - $realtime);
++        pulse_resets(1'b0, 1'b0, 1'b1, LOAD_RESET_LENGTH);
++      end
++      begin
++        while (fabric_edge < edge_a + 1) begin
++          @(negedge hclk);
++        end
++        #(0.1);
++        okay_seen = hresetn && hreadyout && !hresp;
++      end
++    join
++    wait_fabric(8);
++
++    // Judge the last write: OKAY at edge A + 2 unless the reset fell first
++    // The master drops its record of a transfer when hresetn falls before the
++    // falling edge after the one that ended it, so the response is sampled.
++    ahb_wait_shape(id, resp, rdata, waits, address_edge, end_edge, shape);
++    if (resp == RESP_ERROR) begin
++      write_result = "ended ERROR";
++      fail($sformatf("%s: last write got ERROR with the core domain running", what));
++    end else if (offset > 2.0 * fabric_period) begin
++      write_result = "ended OKAY at edge A+2";
++      if (!okay_seen || (resp == RESP_OKAY && (address_edge != edge_a || shape != cal_write_shape(1, 1'b0)))) begin
++        fail($sformatf("%s: last write, taken at edge %s, did not end OKAY at edge A+2 (hreadyout and hresp %s)", what,
++                       edge_name(address_edge - edge_a), shape));
++      end
++    end else begin
++      write_result = "cut by the reset";
++    end
++
++    // Check that the words before ended OKAY after one wait state each
++    // The master keeps no record of the OKAY at edge A when hresetn falls
++    // before the falling edge after it, so word 4,095 may be missing.
++    words = cal_data_done - words_before;
++    if (words < CAL_WORDS - 2 || cal_data_waits - waits_before != words) begin
++      fail($sformatf("%s: %0d words before the last ended OKAY with %0d wait states, expected %0d with one each", what,
++                     words, cal_data_waits - waits_before, CAL_WORDS - 1));
++    end
++
++    // Read the load's outcome
++    reg_read(REG_STATUS, status);
++    reg_read(REG_IRQ_STATUS, irq_status);
++    completed = status[partition];
++    if (status[5]) begin
++      fail($sformatf("%s: STATUS 0x%03h, LOAD_ACTIVE still set after the fabric reset", what, status[11:0]));
++    end
++    if (completed != irq_status[1]) begin
++      fail($sformatf("%s: STATUS 0x%03h and IRQ_STATUS 0x%0h disagree, CAL_VALID[%0d] %0b but LOAD_DONE %0b", what,
++                     status[11:0], irq_status[3:0], partition, completed, irq_status[1]));
++    end
++    if ((status[3:0] & ~(4'h1 << partition)) != valid_expected) begin
++      fail($sformatf("%s: STATUS 0x%03h, the other partitions' CAL_VALID expected 0x%0h", what, status[11:0], valid_expected));
++    end
++
++    // Check every code of the next field, or that a flash is refused
++    if (completed) begin
++      outcome = "completed";
++      partition_seed[partition] = seed;
++      load_running = 1'b0;
++      wait_fields_received(1, what);
++      flash_field({what, ": field after the completed load"});
++      wait_fields_done(what);
++      expect_errors(32'd0, {what, ": after the field"});
++    end else begin
++      outcome = "aborted";
++      flash_refused(ERR_NOT_READY, {what, ": flash after the aborted load"});
++      reg_check(REG_STATUS, 32'd0, 32'h1 << partition, {what, ": CAL_VALID after the refused flash"});
++    end
++    passed = (failures == failures_before);
++    verdict = passed ? "as specified" : "FAILED";
++    note($sformatf("%s (hclk %0.2f ns after core_clk): last write %s, STATUS 0x%03h, IRQ_STATUS 0x%0h, load %s, %s", what,
++                   phase, write_result, status[11:0], irq_status[3:0], outcome, verdict));
++  endtask
++
++  // One point for each offset. The partitions take turns. A partition left
++  // not valid by an aborted load, or holding a wrong word, is loaded again
++  // at the next point, so that a wrong word fails one field only.
++  task automatic load_reset_sweep(real offsets [$], int first_seed, string what);
++    int partition;
++    bit completed;
++    bit passed;
++    int completions;
++    int failed_points;
++    string outcomes;
++    string mark;
++    partition = 0;
++    completions = 0;
++    failed_points = 0;
++    outcomes = "";
++    for (int point = 0; point < offsets.size(); point++) begin
++      load_reset_point(what, partition, (first_seed + point) | LAST_WORD_FLAG, first_seed + point, offsets[point],
++                       completed, passed);
++      mark = completed ? "C" : "A";
++      if (!passed) begin
++        mark = {mark, "!"};
++      end
++      outcomes = {outcomes, $sformatf(" %0.2f:%s", offsets[point], mark)};
++      if (completed) begin
++        completions++;
++      end
++      if (!passed) begin
++        failed_points++;
++      end
++      if (completed && passed) begin
++        partition = (partition + 1) % 4;
++      end
++    end
++    note($sformatf("%s: %0d points, %0d loads completed, %0d aborted, %0d failed; offset after edge A:outcome (C completed, A aborted, ! failed)%s",
++                   what, offsets.size(), completions, offsets.size() - completions, failed_points, outcomes));
++  endtask
++
++  // Every offset from edge A to 40 ns after the OKAY of the last write, at
++  // +load_reset_step (ns) apart
++  task automatic run_load_reset();
++    real step;
++    real offsets [$];
++    step = 1.0;
++    if ($value$plusargs("load_reset_step=%f", step)) begin
++    end
++    if (step < 0.05) begin
++      fail($sformatf("load_reset: step %0.3f ns is too small", step));
++      step = 1.0;
++    end
++    for (int i = 0; real'(i) * step <= 2.0 * fabric_period + 40.0; i++) begin
++      offsets.push_back(real'(i) * step);
++    end
++    note($sformatf("load_reset: %0d points %0.2f ns apart, from edge A to %0.2f ns after it", offsets.size(), step,
++                   2.0 * fabric_period + 40.0));
++    send_field(600);
++    load_all(131, "load_reset");
++    load_reset_sweep(offsets, 140, "load_reset");
++  endtask
++
++
 +  // ------------------------------------------------------------------
 +  // Channel park (release 1.2)
 +
@@ -441,11 +679,19 @@
 +    credits_settle("channel_park: at the end");
 +    note($sformatf("channel_park: %0d codes checked, %0d of them on parked channels", codes_checked, codes_channel_parked));
 +  endtask
-+
+ 
    initial begin
      int watchdog_us;
-     int fault_model;
-@@ -3600,11 +3959,17 @@
+@@ -3575,7 +4162,7 @@
+     if (!$value$plusargs("test=%s", test_name)) begin
+       test_name = "workload";
+     end
+-    watchdog_us = 5000;
++    watchdog_us = (test_name == "load_reset") ? 100000 : 5000;
+     if ($value$plusargs("max_failures=%d", failure_limit)) begin
+     end
+     if ($value$plusargs("watchdog_us=%d", watchdog_us)) begin
+@@ -3600,11 +4187,18 @@
        "reset_fabric": run_reset_fabric();
        "reset_sweep":  run_reset_sweep();
        "first_cycle":  run_first_cycle();
@@ -453,6 +699,7 @@
 +      "registers", "channel_park": run_registers();
        "link_errors":  run_link_errors();
        "cal_reset":    run_cal_reset();
++      "load_reset":   run_load_reset();
        default:        fail($sformatf("no run named %s", test_name));
      endcase
 +
@@ -484,3 +731,27 @@
    // CTRL bits
    localparam logic [31:0] CTRL_FIELD_START = 32'h1;
    localparam logic [31:0] CTRL_LOAD_START  = 32'h2;
+@@ -388,6 +393,11 @@
+     return {image_pixel(image, row, column + 1), image_pixel(image, row, column)};
+   endfunction
+ 
++  // Patterns with LAST_WORD_FLAG in their seed end every load with a bare
++  // offset of 3,072, a code that a cleared word cannot give
++  localparam int          LAST_WORD_FLAG = 32'h0010_0000;
++  localparam logic [31:0] LAST_WORD = 32'h0000_0C00;
++
+   // Calibration word of one mirror; every mirror gets its own word
+   function automatic logic [31:0] cal_word(int seed, int lane, int t);
+     logic [31:0] h;
+@@ -406,6 +416,11 @@
+       word[21:12] = {5'd0, h[16:12]};
+       word[29] = 1'b1;
+     end
++
++    // End the load with the bare offset
++    if ((seed & LAST_WORD_FLAG) != 0 && lane % 4 == 3 && t == 1023) begin
++      word = LAST_WORD;
++    end
+     return word;
+   endfunction
+ 

@@ -40,6 +40,12 @@ test-eco-sources:
 
 .PHONY: eco-sources test-eco-sources
 
+# Fabric reset across the last CAL_DATA write of a load, every nanosecond
+test-load-reset: $(ECO_SOURCES)/sources.txt
+	BUILD_DIR=$(BUILD)/load_reset tests/load_reset/run.sh $(ECO_SOURCES) 1.0
+
+.PHONY: test-load-reset
+
 ECO_START := $(TOP_BUILD)/6_final.odb
 ECO_ENV = BLOCK=$(TOP) BUILD_DIR=$(ECO_BUILD) THREADS=$(TOP_THREADS) PARTITION_VIEWS=$(PARTITION_VIEWS) \
   FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SETUP_EXTRA=$(SETUP_EXTRA)
@@ -54,12 +60,12 @@ $(ECO_BUILD)/1_synth.v: $(BUILD)/%/1_synth.v: $(ECO_BUILD)/1_synth.stamp
 	@grep -E "Chip area|cells$$" $(@D)/synth_stat.txt
 
 # The change on the release 1.1 top's final database, placed, stitched and routed
-$(ECO_BUILD)/6_4_park.stamp: $(BUILD)/%/6_4_park.stamp: $(ECO_START) FORCE
-	$(call update_stamp,$< $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(PARTITION_LEF) $(ECO_FLOW)/park.tcl \
-	  $(TOP_FLOW)/tree.tcl $(ECO_SCRIPTS),$(TOOL_VERSIONS))
+$(ECO_BUILD)/6_4_park.stamp: $(BUILD)/%/6_4_park.stamp: $(ECO_START) $(ECO_BUILD)/1_synth.v FORCE
+	$(call update_stamp,$< $(ECO_BUILD)/1_synth.v $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(PARTITION_LEF) \
+	  $(ECO_FLOW)/park.tcl $(ECO_FLOW)/crossing.tcl $(TOP_FLOW)/tree.tcl $(ECO_SCRIPTS),$(TOOL_VERSIONS))
 
 $(ECO_BUILD)/6_4_park.odb: $(BUILD)/%/6_4_park.odb: $(ECO_BUILD)/6_4_park.stamp
-	$(call run_stage,6_4_park,env $(ECO_ENV) START_DB=$(ECO_START) ECO_STAGE=6_4_park \
+	$(call run_stage,6_4_park,env $(ECO_ENV) START_DB=$(ECO_START) ECO_SYNTH=$(ECO_BUILD)/1_synth.v ECO_STAGE=6_4_park \
 	  $(OPENROAD) -exit -no_init $(ECO_FLOW)/park.tcl)
 	@grep -h "^ECO:" $(@D)/logs/6_4_park.log | grep -v "scan chain after"
 

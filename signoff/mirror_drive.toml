@@ -107,19 +107,19 @@ reason = "the interrupt level is taken into the fabric domain through a two-stag
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.access_index[*]_reg", "u_control.access_wdata[*]_reg", "u_control.access_write_reg"]
-reason = "address, write flag and write data of a register access are held in the fabric domain until the core has acknowledged the request toggle"
+reason = "address, write flag and write data of a register access are held in the fabric domain until the core has acknowledged the request toggle, but the fabric reset clears them and can do so in the edge in which the core decodes them; the release top keeps them out of that reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_register_bridge.held_rdata[*]_reg"]
 to = ["u_control.bridge_rdata[*]_reg"]
-reason = "read data is held in the core domain and captured in the fabric domain when the synchronized acknowledge toggle changes"
+reason = "read data is held in the core domain and captured in the fabric domain when the synchronized acknowledge toggle changes; the core reset clears it, and the slave then ends the transfer with ERROR"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_cal_fifo.storage[*]_reg"]
 to = ["load_data[*]_reg", "u_control.u_cal_loader.even_word[*]_reg"]
-reason = "FIFO words are read only behind the synchronized write pointer, so a word is stable before the core domain reads it"
+reason = "FIFO words are read only behind the synchronized write pointer, so a word is stable before the core domain reads it, but the fabric reset clears them while the core may still read the last one; the release top keeps them out of that reset"
 
 [[crossing]]
 scheme = "reset"

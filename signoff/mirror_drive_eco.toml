@@ -101,7 +101,7 @@ reason = "the receiver's protocol-error pulses cross into the core domain by a r
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.u_register_bridge.request_toggle_reg", "u_control.u_register_bridge.acknowledge_toggle_reg"]
-reason = "register accesses cross between fabric and core by a toggle request and acknowledge handshake"
+reason = "register accesses cross between fabric and core by a toggle request and acknowledge handshake, the request through three stages so that a fabric reset's change reaches the core after the core's copy of that reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -116,19 +116,19 @@ reason = "the interrupt level is taken into the fabric domain through a two-stag
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.access_index[*]_reg", "u_control.access_wdata[*]_reg", "u_control.access_write_reg"]
-reason = "address, write flag and write data of a register access are held in the fabric domain until the core has acknowledged the request toggle"
+reason = "address, write flag and write data of a register access are held in the fabric domain, outside its reset, from the request until the core has acknowledged it, and the core decodes them only in the edge that serves the request, which a fabric reset does not move"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_register_bridge.held_rdata[*]_reg"]
 to = ["u_control.bridge_rdata[*]_reg"]
-reason = "read data is held in the core domain and captured in the fabric domain when the synchronized acknowledge toggle changes"
+reason = "read data is held in the core domain, outside its reset, and captured in the fabric domain when the synchronized acknowledge toggle changes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_cal_fifo.storage[*]_reg"]
 to = ["load_data[*]_reg", "u_control.u_cal_loader.even_word[*]_reg"]
-reason = "FIFO words are read only behind the synchronized write pointer, so a word is stable before the core domain reads it"
+reason = "FIFO words are kept outside the fabric reset and read only behind the synchronized write pointer, so a word is stable from its write until the core's copy of the fabric reset clears the read side"
 
 [[crossing]]
 scheme = "reset"
@@ -173,7 +173,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 415
+max = 477
 
 # Feed points of the pad ring's supplies, two on each edge of the core ring
 [power]

@@ -135,10 +135,21 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Whether every pin of a list is also in a second list
+proc pins_within {pins start} {
+  foreach pin $pins {
+    if {$pin ni $start} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Hold the release 1.1 nets that the ECO does not touch
 # The release 1.1 top's final database is read into a database of its own. Each
-# signal net of the design that has the same name and the same pins there is
-# marked as not to be touched, so that a repair neither buffers nor reroutes it.
+# signal net of the design that has the same name and no pin that it lacks there
+# is marked as not to be touched, so that a repair neither buffers nor reroutes
+# it. A net that has only lost loads drives less than it did in release 1.1.
 # The nets that the ECO adds, and the release 1.1 nets that its new pins load or
 # drive, stay open to the repair. release_start_nets takes the marks off again.
 proc hold_start_nets {start_db stage} {
@@ -158,7 +169,7 @@ proc hold_start_nets {start_db stage} {
       continue
     }
     set name [$net getName]
-    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+    if {[dict exists $start_pins $name] && [pins_within [net_pins $net] [dict get $start_pins $name]]} {
       if {![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         lappend ::held_nets $net

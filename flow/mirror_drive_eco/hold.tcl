@@ -37,6 +37,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set_layer_rc -corner fast -layer $layer -resistance $fast_wire_resistance -capacitance $fast_wire_capacitance
 }
 set eco_hold_margin [expr {$hold_margin + 0.03}]
+set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
 # Put a delay cell ahead of each hold endpoint that the repair leaves under the margin
 # The repair leaves a few scan inputs of new flops, on the Q nets of release 1.1
@@ -81,7 +82,14 @@ proc eco_hold_delays {margin} {
 hold_start_nets $::env(START_DB) $hold_out
 repair_with_scan_enable_free $scan_enable_port 0 {
   repair_with_scan_enable_free $test_mode_port 0 {
+    # Split long nets with strong buffers only
+    # A release 1.1 reset net that lost a flop was routed again, and its new
+    # antenna diodes can take it over the fanout limit. Such a net spans the
+    # die, and a small buffer on it slowed the core reset's recovery paths by a
+    # nanosecond.
+    set_dont_use $small_buffers
     repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+    unset_dont_use $small_buffers
     repair_timing -hold -hold_margin $eco_hold_margin
     eco_hold_delays $eco_hold_margin
   }

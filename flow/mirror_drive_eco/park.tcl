@@ -366,6 +366,9 @@ for {set row 0} {$row < 4} {incr row} {
 }
 puts "ECO: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 
+# Take the crossing registers out of the other domain's reset
+source [file join $flow_dir mirror_drive_eco crossing.tcl]
+
 # Give the new flops of a full or far leaf a leaf buffer of their own
 # Each new flop takes the release 1.1 leaf whose driver is nearest. Where the
 # leaf would pass its fanout limit, or a new flop lies more than 40 um from the
@@ -648,6 +651,11 @@ check_start_cells
 
 # Route the new and changed nets
 set changed_nets [changed_nets]
+foreach net $crossing_changed_nets {
+  if {$net ni $changed_nets} {
+    lappend changed_nets $net
+  }
+}
 foreach entry $new_flops {
   set anchor_net [[[lindex $entry 0] findITerm SCD] getNet]
   if {$anchor_net ni $changed_nets} {
