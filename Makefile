@@ -24,6 +24,7 @@ help:
 	@echo "make mutants          signoff mutants on the top"
 	@echo "make early-all        signoff --early on every level"
 	@echo "make test-load-reset  fabric reset swept across a load's last word, on the release top's bench"
+	@echo "make test-reset-spread fabric reset swept across a register access, with the bridge's resets spread"
 	@echo "make model            Murphi models of the field-buffer protocol"
 	@echo "make fill             fill of every level after its final stage"
 	@echo "make handoff          both levels to filled GDS and every hand-off view in build/handoff"
@@ -34,7 +35,7 @@ help:
 	@echo "make images           small layout pictures for runs/images"
 
 # Checks that CI runs on every landing
-ci: bench test-eco-sources test-load-reset test-fill-gaps coverage mutants model-test place-lane_quad check-floorplan-lane_quad test-check-floorplan-lane_quad check-floorplan-mirror_drive test-check-floorplan-mirror_drive early-all own-xcheck test-own-checks-ci
+ci: bench test-eco-sources test-load-reset test-reset-spread test-fill-gaps coverage mutants model-test place-lane_quad check-floorplan-lane_quad test-check-floorplan-lane_quad check-floorplan-mirror_drive test-check-floorplan-mirror_drive early-all own-xcheck test-own-checks-ci
 	@echo "ci: all checks passed"
 
 lock:

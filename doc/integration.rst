@@ -3,7 +3,7 @@ Integration notes
 
 The lane partition ``lane_quad`` is hardened once and placed four times in the top, as ``u_quad0`` to ``u_quad3``. Its link inputs arrive on the west edge from the top's launch registers, and its codes leave on the east edge to the top's capture registers. The one clock port, ``clk``, carries the top's core clock. You receive both levels as layouts, netlists, parasitics and constraints, and the partition also as an abstract and timing views.
 
-Unless a figure names another run, it was measured in the sign-off run of record of commit 0bef97e, which is release 1.1. Release 1.2 is an ECO of the top that adds the ``CHANNEL_PARK`` register, and release 1.3 adds fill. The sections Release 1.2 and Release 1.3 say what they change for you.
+Unless a figure names another run, it was measured in the sign-off run of record of commit 0bef97e, which is release 1.1. Release 1.2 is an ECO of the top that adds the ``CHANNEL_PARK`` register, release 1.3 adds fill, release 1.4 new fill rules and release 1.5 a change to the crossings between clock domains. The sections of each release say what it changes for you.
 
 Hand-off views
 --------------
@@ -112,6 +112,25 @@ Release 1.4 draws the metal fill of both levels and both tops with the project's
      - new: parasitics with the metal fill as grounded metal (section Fill and density)
    * - scan chains
      - unchanged lengths: 414, 413, 413 and 413 flip-flops in the core chains and 393 in the fabric chain, but take the new netlist for your test patterns
+
+Release 1.5
+-----------
+
+Release 1.5 changes the release top's function in one respect: the registers that one clock domain reads from another are no longer cleared by the other domain's reset (``doc/eco.rst``, section Crossing registers and resets). A fabric reset that falls at the end of a calibration load now either aborts the load or completes it with every word as written, and a register write that it cuts takes effect in full or not at all (interface specification, Clocks and resets). The register request crosses through one more core stage, so a register access may take one more wait state, at most 8 outside the first cycles after ``hresetn``. ``ID`` still reads 0x4D440002, so software cannot tell release 1.5 from releases 1.2 to 1.4 by it. The partition and the release 1.1 top are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.5
+   * - the release top's GDS, netlist, SPEF, Liberty and SDC
+     - take again: the ECO adds a synchronizer flip-flop and 16 tie cells and routes the changed reset nets anew
+   * - the release top's LEF
+     - take again, written from the new database: its pins equal release 1.1's, which ``make handoff`` compares
+   * - scan chains
+     - one more flip-flop in a core chain: 414, 414, 413 and 413 flip-flops in the core chains, 393 in the fabric chain
+   * - the partition's and the release 1.1 top's views
+     - unchanged
 
 Partition port budgets
 ----------------------

@@ -115,7 +115,7 @@
      trial = 0;
      errors = 0;
      okays = 0;
-@@ -3557,8 +3586,566 @@
+@@ -3557,8 +3586,938 @@
      wait_fields_received(1, "cal_reset");
      flash_field("cal_reset field 301");
      wait_fields_done("cal_reset field 301");
@@ -130,8 +130,8 @@
 +      offsets.push_back(2.0 * fabric_period + 1.0 + 4.0 * i);
 +    end
 +    load_reset_sweep(offsets, 320, "cal_reset");
-   endtask
- 
++  endtask
++
 +  // ------------------------------------------------------------------
 +  // Fabric reset around the last CAL_DATA write of a load
 +
@@ -287,8 +287,8 @@
 +    verdict = passed ? "as specified" : "FAILED";
 +    note($sformatf("%s (hclk %0.2f ns after core_clk): last write %s, STATUS 0x%03h, IRQ_STATUS 0x%0h, load %s, %s", what,
 +                   phase, write_result, status[11:0], irq_status[3:0], outcome, verdict));
-+  endtask
-+
+   endtask
+ 
 +  // One point for each offset. The partitions take turns. A partition left
 +  // not valid by an aborted load, or holding a wrong word, is loaded again
 +  // at the next point, so that a wrong word fails one field only.
@@ -679,10 +679,382 @@
 +    credits_settle("channel_park: at the end");
 +    note($sformatf("channel_park: %0d codes checked, %0d of them on parked channels", codes_checked, codes_channel_parked));
 +  endtask
++
++  // ------------------------------------------------------------------
++  // Register access cut by hresetn
++
++  // Compile only into the spread reset test build, which defines
++  // RESET_SPREAD_TEST and binds the probe that sets the variables below.
++  // The sign-off bench is built without the run.
++`ifdef RESET_SPREAD_TEST
++
++  // Set by the probe on the register bridge: the core edge that served the
++  // last register access, and a count of accesses
++  longint access_probe_edge = -1;
++  int     access_probe_count = 0;
++  int     access_probe_reset_count = 0;
++
++  typedef logic [31:0] register_view_t [16];
++
++  typedef struct {
++    string       name;
++    logic [11:0] addr;
++    bit          write;
++    logic [31:0] data;
++  } cut_access_t;
++
++  // Launch window, as hclk phase after a core rise in ns, clear of core edges
++  localparam real CUT_PHASE_LO = 2.0;
++  localparam real CUT_PHASE_HI = 8.0;
++
++  // Partition loaded for the run, named by CAL_SEL
++  localparam int CUT_PARTITION = 2;
++  localparam int CUT_SEED = 131;
++
++  register_view_t cut_view;
++  register_view_t cut_base;
++  longint         cut_serve_write = -1;
++  longint         cut_serve_read = -1;
++
++  function automatic string register_name(int index);
++    string names [16];
++    names = '{"ID", "CTRL", "CAL_SEL", "CAL_DATA", "STATUS", "BIST_RESULT", "ERROR", "FLASH_ERRORS",
++              "COL_ORIGIN", "RISE", "FALL", "IRQ_ENABLE", "IRQ_STATUS", "FIELD_COUNT", "CHANNEL_PARK", "0x03C"};
++    return names[index];
++  endfunction
++
++  function automatic bit view_irq(register_view_t view);
++    return |(view[12][3:0] & view[11][3:0]);
++  endfunction
++
++  function automatic bit views_equal(register_view_t a, register_view_t b);
++    for (int index = 0; index < 16; index++) begin
++      if (a[index] != b[index]) begin
++        return 1'b0;
++      end
++    end
++    return 1'b1;
++  endfunction
++
++  // Registers once the access has taken effect in full
++  function automatic register_view_t cut_effect(register_view_t view, cut_access_t access);
++    register_view_t new_view;
++    new_view = view;
++    if (access.write) begin
++      case (int'(access.addr[5:2]))
++        1: begin
++          // FIELD_START with a partition not loaded is refused as NOT_READY
++          if (new_view[7][15:0] != 16'hFFFF) begin
++            new_view[7] = new_view[7] + 32'd1;
++          end
++          new_view[6] = new_view[6] | ERR_NOT_READY;
++          new_view[12] = new_view[12] | IRQ_ERROR;
++        end
++        2: new_view[2] = access.data & 32'h3;
++        6: new_view[6] = new_view[6] & ~(access.data & 32'hFF);
++        7: new_view[7] = 32'd0;
++        8: new_view[8] = access.data & 32'h7FF;
++        9: new_view[9] = access.data & 32'h0FFF_07FF;
++        10: new_view[10] = access.data & 32'h0FFF_07FF;
++        11: new_view[11] = access.data & 32'hF;
++        12: new_view[12] = new_view[12] & ~(access.data & 32'hF);
++        14: new_view[14] = access.data & CHANNEL_PARK_MASK;
++        default: ;
++      endcase
++    end
++    return new_view;
++  endfunction
++
++  // Read every offset that the register index can name, then irq
++  task automatic cut_read_view(output register_view_t view, output bit irq_now);
++    int ids [16];
++    int resp;
++    int waits;
++    for (int index = 0; index < 16; index++) begin
++      ids[index] = ahb_push(12'(index * 4), 1'b0, 32'd0, 3'd2, 1'b1, 1'b0, 1'b0, 2'b10);
++    end
++    for (int index = 0; index < 16; index++) begin
++      ahb_wait(ids[index], resp, view[index], waits);
++      if (resp != RESP_OKAY) begin
++        fail($sformatf("read of %s got response %0d", register_name(index), resp));
++      end
++    end
++    wait_fabric(8);
++    irq_now = irq;
++  endtask
++
++  // A refused flash and a CAL_DATA write with no load set NOT_READY and
++  // CAL_IDLE, count in FLASH_ERRORS and set IRQ_STATUS.ERROR
++  task automatic cut_refused_flash();
++    longint start_edge;
++    flash_pulse(start_edge);
++    wait_core(6);
++    if (cut_view[7][15:0] != 16'hFFFF) begin
++      cut_view[7] = cut_view[7] + 32'd1;
++    end
++    cut_view[6] = cut_view[6] | ERR_NOT_READY;
++    cut_view[12] = cut_view[12] | IRQ_ERROR;
++  endtask
++
++  task automatic cut_idle_word();
++    reg_write(REG_CAL_DATA, 32'hC0DE_0000 | 32'(core_edge[15:0]));
++    cut_view[6] = cut_view[6] | ERR_CAL_IDLE;
++    cut_view[12] = cut_view[12] | IRQ_ERROR;
++  endtask
++
++  // Set the bits that the W1C and FLASH_ERRORS accesses clear
++  task automatic cut_top_up();
++    if (!cut_view[6][2] || cut_view[7] == 32'd0) begin
++      cut_refused_flash();
++    end
++    if (!cut_view[6][5] || !cut_view[12][3]) begin
++      cut_idle_word();
++    end
++  endtask
++
++  // Put every register at its old value for the sweep. Configuration
++  // registers hold the complement of the written pattern, so any part of a
++  // write landing in one of them shows.
++  task automatic cut_baseline(string what);
++    logic [31:0] status;
++    bit irq_now;
++    reg_read(REG_STATUS, status);
++    if ((status & ST_BIST_ACTIVE) != 0) begin
++      note($sformatf("reset_access: %s: waiting for BIST to end", what));
++      wait_status(ST_BIST_ACTIVE, 32'd0, 200, what);
++    end
++    if ((status & ST_LOAD_ACTIVE) != 0) begin
++      note($sformatf("reset_access: %s: ending a load with hresetn", what));
++      pulse_resets(1'b0, 1'b0, 1'b1, 120.0);
++      access_probe_reset_count = access_probe_count;
++      wait_fabric(8);
++    end
++    reg_read(REG_STATUS, status);
++    if (!status[CUT_PARTITION]) begin
++      note($sformatf("reset_access: %s: loading partition %0d", what, CUT_PARTITION));
++      load_partition(CUT_PARTITION, CUT_SEED, {"reset_access: ", what});
++    end
++    reg_write(REG_CAL_SEL, CUT_PARTITION);
++    reg_write(REG_COL_ORIGIN, 32'h0000_02AA);
++    reg_write(REG_RISE, 32'h0AAA_02AA);
++    reg_write(REG_FALL, 32'h0AAA_02AA);
++    reg_write(REG_IRQ_ENABLE, 32'h0);
++    reg_write(REG_CHANNEL_PARK, 32'h0000_AAA2);
++    reg_write(REG_IRQ_STATUS, 32'h5);
++    reg_write(REG_ERROR, 32'hDB);
++    reg_write(REG_FLASH_ERRORS, 32'd0);
++    cut_read_view(cut_view, irq_now);
++    cut_top_up();
++    cut_read_view(cut_base, irq_now);
++    if (!views_equal(cut_base, cut_view) || irq_now != view_irq(cut_view)) begin
++      for (int index = 0; index < 16; index++) begin
++        if (cut_base[index] != cut_view[index]) begin
++          fail($sformatf("%s: %s reads 0x%08h after the top-up, expected 0x%08h", what, register_name(index),
++                         cut_base[index], cut_view[index]));
++        end
++      end
++      cut_view = cut_base;
++    end
++  endtask
++
++  // Launch at a falling hclk edge in the window, with the bus idle
++  task automatic cut_launch(cut_access_t access, output int id, output longint c0);
++    wait_fabric_phase(CUT_PHASE_LO, CUT_PHASE_HI, access.name);
++    #(0.1);
++    if (address_valid || data_valid || ahb_queue.size() > 0) begin
++      fail($sformatf("%s: the bus is not idle at the launch", access.name));
++    end
++    c0 = core_edge;
++    id = ahb_push(access.addr, access.write, access.data, 3'd2, 1'b1, 1'b0, 1'b0, 2'b10);
++  endtask
++
++  // Find the serving edge of a write and of a read from the probe
++  task automatic cut_calibrate();
++    cut_access_t access;
++    int id;
++    int resp;
++    int waits;
++    int count;
++    longint c0;
++    real phase;
++    logic [31:0] data;
++    for (int kind = 0; kind < 2; kind++) begin
++      access.name = kind == 0 ? "COL_ORIGIN write" : "ID read";
++      access.addr = kind == 0 ? REG_COL_ORIGIN : REG_ID;
++      access.write = kind == 0;
++      access.data = 32'h0000_02AA;
++      count = access_probe_count;
++      cut_launch(access, id, c0);
++      phase = fabric_phase;
++      ahb_wait(id, resp, data, waits);
++      if (resp != RESP_OKAY || access_probe_count != count + 1) begin
++        fail($sformatf("calibration %s: response %0d, %0d accesses seen by the probe; the run needs the test build's probe",
++                       access.name, resp, access_probe_count - count));
++        return;
++      end
++      if (kind == 0) begin
++        cut_serve_write = access_probe_edge - c0;
++      end else begin
++        cut_serve_read = access_probe_edge - c0;
++      end
++      note($sformatf("reset_access: calibration %s, hclk %0.2f ns after core, served at core edge launch + %0d",
++                     access.name, phase, access_probe_edge - c0));
++    end
++  endtask
++
++  // One access cut by hresetn at offset_ps from its serving edge. Result
++  // 0 means old values, 1 new values, 2 neither.
++  task automatic cut_point(cut_access_t access, int offset_ps, output int result);
++    register_view_t old_view;
++    register_view_t new_view;
++    register_view_t seen;
++    bit irq_seen;
++    int id;
++    int resp;
++    int waits;
++    int count;
++    longint c0;
++    longint serve;
++    logic [31:0] data;
++    string what;
++    string changes;
++
++    // Old values, then the access and the reset
++    cut_top_up();
++    old_view = cut_view;
++    new_view = cut_effect(old_view, access);
++    what = $sformatf("%s of 0x%08h, hresetn %0.2f ns from its core edge", access.name, access.data,
++                     offset_ps / 1000.0);
++
++    // Leave the request toggle at 1 after the access
++    // The fabric reset pulls the toggle back to 0, which the core can take
++    // for a new request only when the access left it at 1. Every access
++    // served since the last fabric reset flips it, so an odd count gets a
++    // read of ID first.
++    if ((access_probe_count - access_probe_reset_count) % 2 != 0) begin
++      reg_read(REG_ID, data);
++    end
++    count = access_probe_count;
++    cut_launch(access, id, c0);
++    serve = c0 + (access.write ? cut_serve_write : cut_serve_read);
++    if (core_edge >= serve - 1) begin
++      fail($sformatf("%s: launch too late for edge %0d", what, serve));
++    end
++    while (core_edge < serve - 1) begin
++      @(negedge core_clk);
++    end
++    #(core_period / 2.0 + offset_ps / 1000.0);
++    if (access_probe_count != count + 1 || access_probe_edge != serve) begin
++      fail($sformatf("%s: the probe saw %0d accesses, the last for core edge %0d, expected one for edge %0d",
++                     what, access_probe_count - count, access_probe_edge, serve));
++    end
++    count = access_probe_count;
++    pulse_resets(1'b0, 1'b0, 1'b1, 120.0);
++    access_probe_reset_count = access_probe_count;
++    ahb_wait(id, resp, data, waits);
++    wait_fabric(8);
++
++    // Fail on a replay, which only a CTRL write shows at the ports
++    if (access_probe_reset_count != count) begin
++      fail($sformatf("%s: replayed, %0d more accesses served after the reset fell, the last at core edge %0d",
++                     what, access_probe_reset_count - count, access_probe_edge));
++    end
++
++    // Old or new in full, nothing else
++    cut_read_view(seen, irq_seen);
++    if (!views_equal(old_view, new_view) && views_equal(seen, new_view) && irq_seen == view_irq(new_view)) begin
++      result = 1;
++      cut_view = new_view;
++    end else if (views_equal(seen, old_view) && irq_seen == view_irq(old_view)) begin
++      result = 0;
++    end else begin
++      result = 2;
++      changes = "";
++      for (int index = 0; index < 16; index++) begin
++        if (seen[index] != old_view[index] || seen[index] != new_view[index]) begin
++          changes = {changes, $sformatf(", %s 0x%08h (old 0x%08h, new 0x%08h)", register_name(index), seen[index],
++                                        old_view[index], new_view[index])};
++        end
++      end
++      if (irq_seen != view_irq(old_view) && irq_seen != view_irq(new_view)) begin
++        changes = {changes, $sformatf(", irq %0b", irq_seen)};
++      end
++      fail($sformatf("%s: neither old nor new%s", what, changes));
++      cut_baseline(what);
++    end
++
++    // Put the target back
++    if (access.write && result == 1) begin
++      case (int'(access.addr[5:2]))
++        2, 8, 9, 10, 11, 14: begin
++          reg_write(access.addr, old_view[access.addr[5:2]]);
++          cut_view[access.addr[5:2]] = old_view[access.addr[5:2]];
++        end
++        default: ;
++      endcase
++    end
++  endtask
++
++  task automatic run_reset_access();
++    cut_access_t accesses [$];
++    cut_access_t access;
++    int step_ps;
++    int span_ps;
++    int result;
++    int counts [3];
++    string outcome;
++
++    step_ps = 50;
++    span_ps = 1500;
++    if ($value$plusargs("cut_step_ps=%d", step_ps)) begin
++    end
++    if ($value$plusargs("cut_span_ps=%d", span_ps)) begin
++    end
++
++    // Writes to every register that a cut index can reach, and some reads
++    accesses.push_back('{"CTRL write", REG_CTRL, 1'b1, CTRL_FIELD_START});
++    accesses.push_back('{"CAL_SEL write", REG_CAL_SEL, 1'b1, 32'h5555_5555});
++    accesses.push_back('{"ERROR write", REG_ERROR, 1'b1, 32'h5555_55FD});
++    accesses.push_back('{"FLASH_ERRORS write", REG_FLASH_ERRORS, 1'b1, 32'h5555_555F});
++    accesses.push_back('{"COL_ORIGIN write", REG_COL_ORIGIN, 1'b1, 32'h5555_5555});
++    accesses.push_back('{"RISE write", REG_RISE, 1'b1, 32'h5555_5555});
++    accesses.push_back('{"FALL write", REG_FALL, 1'b1, 32'h5555_5555});
++    accesses.push_back('{"IRQ_ENABLE write", REG_IRQ_ENABLE, 1'b1, 32'h5555_555F});
++    accesses.push_back('{"IRQ_STATUS write", REG_IRQ_STATUS, 1'b1, 32'h5555_555D});
++    accesses.push_back('{"CHANNEL_PARK write", REG_CHANNEL_PARK, 1'b1, 32'h5555_555D});
++    accesses.push_back('{"STATUS read", REG_STATUS, 1'b0, 32'd0});
++    accesses.push_back('{"FIELD_COUNT read", REG_FIELD_COUNT, 1'b0, 32'd0});
++    accesses.push_back('{"IRQ_STATUS read", REG_IRQ_STATUS, 1'b0, 32'd0});
++    accesses.push_back('{"CHANNEL_PARK read", REG_CHANNEL_PARK, 1'b0, 32'd0});
++
++    note($sformatf("reset_access: partition %0d to be loaded, registers at the complement of the written values",
++                   CUT_PARTITION));
++    cut_baseline("baseline");
++    cut_calibrate();
++    if (cut_serve_write < 0 || cut_serve_read < 0) begin
++      return;
++    end
++
++    // Sweep hresetn across the serving edge of each access
++    foreach (accesses[i]) begin
++      access = accesses[i];
++      counts = '{0, 0, 0};
++      outcome = "";
++      for (int offset_ps = -span_ps; offset_ps <= span_ps; offset_ps += step_ps) begin
++        cut_point(access, offset_ps, result);
++        counts[result]++;
++        outcome = {outcome, result == 0 ? "o" : result == 1 ? "n" : "X"};
++      end
++      note($sformatf("reset_access: %s: %0d points old, %0d new, %0d neither (o old, n new, X neither, from %0.2f to %0.2f ns) %s",
++                     access.name, counts[0], counts[1], counts[2], -span_ps / 1000.0, span_ps / 1000.0, outcome));
++    end
++  endtask
++
++`endif
  
    initial begin
      int watchdog_us;
-@@ -3575,7 +4162,7 @@
+@@ -3575,7 +4534,7 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
@@ -691,7 +1063,7 @@
      if ($value$plusargs("max_failures=%d", failure_limit)) begin
      end
      if ($value$plusargs("watchdog_us=%d", watchdog_us)) begin
-@@ -3600,11 +4187,18 @@
+@@ -3600,11 +4559,21 @@
        "reset_fabric": run_reset_fabric();
        "reset_sweep":  run_reset_sweep();
        "first_cycle":  run_first_cycle();
@@ -700,6 +1072,9 @@
        "link_errors":  run_link_errors();
        "cal_reset":    run_cal_reset();
 +      "load_reset":   run_load_reset();
++`ifdef RESET_SPREAD_TEST
++      "reset_access": run_reset_access();
++`endif
        default:        fail($sformatf("no run named %s", test_name));
      endcase
 +

@@ -44,7 +44,14 @@ test-eco-sources:
 test-load-reset: $(ECO_SOURCES)/sources.txt
 	BUILD_DIR=$(BUILD)/load_reset tests/load_reset/run.sh $(ECO_SOURCES) 1.0
 
-.PHONY: test-load-reset
+# Fabric reset across the core edge that serves a register access
+# The test build spreads the bridge's resets over 0 to 400 ps and delays hresetn
+# into the core's copy of the fabric reset by 600 ps, so that a request that the
+# reset pulls back reaches the core first.
+test-reset-spread: $(ECO_SOURCES)/sources.txt
+	COPY_DELAY_PS=600 tests/reset_spread/run.sh $(ECO_SOURCES) $(BUILD)/reset_spread
+
+.PHONY: test-load-reset test-reset-spread
 
 ECO_START := $(TOP_BUILD)/6_final.odb
 ECO_ENV = BLOCK=$(TOP) BUILD_DIR=$(ECO_BUILD) THREADS=$(TOP_THREADS) PARTITION_VIEWS=$(PARTITION_VIEWS) \

@@ -36,13 +36,13 @@ mirror_drive_eco,bench_reload_cycles,1070
 mirror_drive_eco,cell_area_um2,264893
 mirror_drive_eco,core_area_um2,9.42097e+06
 mirror_drive_eco,die_area_um2,9.6725e+06
-mirror_drive_eco,excepted_endpoints,3305
+mirror_drive_eco,excepted_endpoints,2992
 mirror_drive_eco,exceptions,25
-mirror_drive_eco,hold_slack_ns,0.074255
+mirror_drive_eco,hold_slack_ns,0.076085
 mirror_drive_eco,max_delays_ns,50
 mirror_drive_eco,period_ns,10
 mirror_drive_eco,power_mw,13.5703
-mirror_drive_eco,setup_slack_ns,0.264642
+mirror_drive_eco,setup_slack_ns,0.395573
 mirror_drive_eco,synth_cells,6587
-mirror_drive_eco,timed_endpoints,16814
+mirror_drive_eco,timed_endpoints,16188
 mirror_drive_eco,wire_length_um,2.07968e+06
