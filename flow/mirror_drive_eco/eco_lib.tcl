@@ -239,3 +239,45 @@ proc report_repair_cells {stage before start_db} {
   close $handle
   puts "ECO: [llength $lines] cells added by the repair, $on_start of their pins on release 1.1 nets"
 }
+
+# Move a partition input's antenna diode onto the input's new net
+# The top puts an antenna diode beside every input pin of the partitions, since
+# their abstract has no antenna values. A repair buffer that takes such a pin
+# onto a net of its own leaves the diode on its input net, and the pin's new
+# route is then unprotected, which check_antennas cannot see.
+proc follow_partition_diodes {} {
+  set moved 0
+  foreach inst [[block_db] getInsts] {
+    if {[[$inst getMaster] getName] ne $::partition} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set protected 0
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq $::antenna_diode} {
+          set protected 1
+        }
+      }
+      set driver [net_driver $net]
+      if {$protected || $driver eq "NULL" || [dict exists $::start_cells [[$driver getInst] getName]]} {
+        continue
+      }
+      set upstream [[[$driver getInst] findITerm A] getNet]
+      foreach load [$upstream getITerms] {
+        set diode [$load getInst]
+        if {[string match partition_diode_* [$diode getName]]} {
+          $load disconnect
+          $load connect $net
+          incr moved
+          puts "ECO: [$diode getName] moved with [$inst getName]/[[$iterm getMTerm] getName] to [$net getName]"
+          break
+        }
+      }
+    }
+  }
+  puts "ECO: $moved partition antenna diodes moved to their pins' new nets"
+}

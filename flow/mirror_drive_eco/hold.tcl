@@ -95,6 +95,7 @@ repair_with_scan_enable_free $scan_enable_port 0 {
   }
 }
 release_start_nets
+follow_partition_diodes
 global_connect
 legalize_new_cells
 check_start_cells
