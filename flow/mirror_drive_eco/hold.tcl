@@ -79,6 +79,48 @@ proc eco_hold_delays {margin} {
   }
   puts "ECO hold: $inserted delay cells ahead of endpoints under the margin"
 }
+# Move a partition input's antenna diode onto the input's new net
+# The top puts an antenna diode beside every input pin of the partitions, since
+# their abstract has no antenna values. A repair buffer that takes such a pin
+# onto a net of its own leaves the diode on its input net, and the pin's new
+# route is then unprotected, which check_antennas cannot see.
+proc follow_partition_diodes {} {
+  set moved 0
+  foreach inst [[block_db] getInsts] {
+    if {[[$inst getMaster] getName] ne $::partition} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set protected 0
+      foreach load [$net getITerms] {
+        if {[string match partition_diode_* [[$load getInst] getName]]} {
+          set protected 1
+        }
+      }
+      set driver [net_driver $net]
+      if {$protected || $driver eq "NULL" || [dict exists $::start_cells [[$driver getInst] getName]]} {
+        continue
+      }
+      set upstream [[[$driver getInst] findITerm A] getNet]
+      foreach load [$upstream getITerms] {
+        set diode [$load getInst]
+        if {[string match partition_diode_* [$diode getName]]} {
+          $load disconnect
+          $load connect $net
+          incr moved
+          puts "ECO: [$diode getName] moved with [$inst getName]/[[$iterm getMTerm] getName] to [$net getName]"
+          break
+        }
+      }
+    }
+  }
+  puts "ECO: $moved partition antenna diodes moved to their pins' new nets"
+}
+
 hold_start_nets $::env(START_DB) $hold_out
 repair_with_scan_enable_free $scan_enable_port 0 {
   repair_with_scan_enable_free $test_mode_port 0 {
