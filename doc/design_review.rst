@@ -393,3 +393,78 @@ F11 to F13 are the findings of a review of release 1.3 that asked for this relea
      - moderate
      - Near-critical nets keep 3 um and 2 um of room.
      - The own flat timing with the fill in the run of record.
+
+Release 1.5 review
+------------------
+
+G1 to G3 are the findings of a review of release 1.4 that asked for this release. G4 to G6 came from checking every crossing of the release top against its resets, G7 to G9 from writing the tests, and G10 to G12 from the ECO's runs. The change was not read by a second reviewer before the run of record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - A fabric reset that fell between the core seeing a load's last word through its copy of the write pointer and taking it cleared the FIFO's storage, so the core read that word as 0. The load completed, ``CAL_VALID`` was set and mirror (127, 115 + 4 k) took a code of 0 on every flash.
+     - serious
+     - The FIFO's storage has no reset. A load cut there completes with every word as written, or is aborted by the core's copy of the reset.
+     - Bench run ``cal_reset`` (four points) and run ``load_reset``, every nanosecond (``make test-load-reset``). On the release 1.4 RTL both fail with a code of 0 where 3,072 belongs. On release 1.5 both pass.
+   * - G2
+     - The fabric reset cleared the register bridge's held index, write flag and write data, which the core decodes in the edge that serves the request. Cleared bit by bit through the reset tree, a write could decode as another register, for example ``IRQ_ENABLE`` as a ``CTRL`` write that starts a load or BIST.
+     - serious
+     - The held attributes have no reset.
+     - Run ``reset_access`` on the test build with the bridge's resets spread over 0 to 400 ps (``make test-reset-spread``). The release 1.4 RTL fails at 34 points between -0.30 and -0.05 ns. Release 1.5 passes.
+   * - G3
+     - The comment above the held registers and the qualified-crossing reasons of the sign-off configuration stated a stability that a fabric reset broke.
+     - minor
+     - Comments and reasons of the release top now state the mended design. The release 1.1 top's reasons say what it does.
+     - Reading.
+   * - G4
+     - With the held attributes kept through a fabric reset, the request toggle that the reset pulls back would replay the last access if the core saw it before its own copy of ``hresetn``, which a slower route to the copy allows.
+     - serious
+     - The request synchronizer has three stages, so the pulled-back toggle reaches the core at least one edge after the copy.
+     - Run ``reset_access`` with the copy 600 and 900 ps late. It passes on release 1.5 and fails with replays on release 1.5 with a two-stage synchronizer (150 and 240 failures).
+   * - G5
+     - The core reset cleared the bridge's held read data while the fabric could capture it. The slave then ends the transfer with ERROR, so no wrong data was returned as OKAY.
+     - minor
+     - The held read data has no reset.
+     - The sign-off command's crossing and equivalence checks on the new structure. No test shows the old behaviour at the ports.
+   * - G6
+     - The toggle crossings between link and core, and the BIST hold handshake, are masked by two-stage copies of the other domain's reset. That holds while the reset reaches a toggle's flop no earlier than it reaches the copy's first stage.
+     - minor
+     - None in this release.
+     - Not measured in the layout. Listed as open in the README.
+   * - G7
+     - The bench's AHB master drops its record of a transfer when ``hresetn`` falls before the falling ``hclk`` edge after the one that ended it.
+     - minor
+     - The load test samples ``hreadyout`` and ``hresp`` at that edge itself.
+     - Run ``load_reset``.
+   * - G8
+     - The interface specification gave no point after which a fabric reset no longer aborts a load. On release 1.5 loads aborted up to 31.5 ns after the edge that takes the last write and completed from 37.5 ns on, so software must read ``STATUS`` after a fabric reset rather than go by the last response.
+     - minor
+     - The ``hresetn`` row now states both outcomes.
+     - Run ``load_reset`` at 0.25 ns steps on the development sources.
+   * - G9
+     - The third request stage adds a core cycle to every register access.
+     - minor
+     - The AHB-Lite section states at most 8 wait states, which release 1.5 keeps.
+     - ``scripts/ahb_waits.py`` on bench traces at ``+period_ns`` 9.5, 10 and 10.5: at most 8 (7 on release 1.4).
+   * - G10
+     - A release 1.1 core reset net that lost a flip-flop was routed again and took three antenna diodes, which put it over the fanout limit. The hold stage's repair split it with a ``buf_2`` whose net spans the die, and the core reset's recovery paths fell from +0.347 to -0.046 ns in the flow's timing.
+     - serious
+     - Release 1.1 nets that only lost loads are held from the repairs, and the hold stage's repair uses buffers of drive 8 and up.
+     - The ECO's hold stage, ``reports/6_4_hold.timing.txt``, and the own flat timing in the run of record.
+   * - G11
+     - The first ECO named each tie cell and its net alike, and the sign-off command's netlist reader stopped on the name.
+     - minor
+     - The tie nets are named ``eco_crossing_high``.
+     - The release top's sign-off run.
+   * - G12
+     - The hold stage's fanout repair took ``u_quad0/rst_n`` onto the net of a new buffer and left the antenna diode beside that pin on the old net. The pin's new route, about 900 um of Metal4, gave the gate behind it a ratio of 941.2 against 200 in the strict antenna deck. ``check_antennas`` and the sign-off command pass it, since the partition's abstract has no antenna values.
+     - serious
+     - A partition input's diode moves with the pin onto the repair buffer's net.
+     - The own strict antenna check on the release top's GDS.

@@ -115,7 +115,7 @@ Routing and repair
 
 The ECO stage (``flow/mirror_drive_eco/park.tcl``) adds, places and stitches the cells, repairs slew, load and fanout with every start cell locked, and routes the new and changed nets by an incremental global route and the detailed router, with antenna diodes where a net comes near its limit. It stops if a start cell was removed, resized or moved.
 
-Both repairs work on the ECO's nets alone. Before each repair the stage reads the release 1.1 top's final database into a database of its own, and every net of the design that has the same name there and no pin that it lacked there is marked as not to be touched, since a net that has only lost loads drives less than before. The nets that the ECO adds and the release 1.1 nets that its new pins load or drive (a flip-flop's Q net that now also drives a new scan input, a clock leaf with new flip-flops) stay open to the repair, and the marks are taken off before the database is written. Each stage lists the open nets (``reports/<stage>.open_nets.txt``), and the first stage lists the cells that its repair added, with the nets on their pins (``reports/6_4_park.repair_cells.txt``). The repair judges nets by placement estimates, and in release 1.2, when it ran on the whole design, it put four buffers on long release 1.1 nets that no ECO pin loads and routed them again, one of them beside ``beat_valid``. The marks hold the repairs only. The detailed router still moves the wires of release 1.1 nets beside the new routes to clear them (105 nets in release 1.4, 26 of them clock nets), since OpenROAD's router has no way to keep other nets' wires, and ``scripts/eco/start_nets.tcl`` lists every release 1.1 net that the ECO changed. The ECO's hold stage (``flow/mirror_drive_eco/hold.tcl``) extracts those routes, repairs slew and hold at both corners to a margin of 0.08 ns, above which every path of release 1.1 lies (its worst fast hold in the flow is +0.101 ns), so only the ECO's paths take buffers, and routes the new nets again. Where the hold repair leaves an endpoint under the margin without inserting a cell (OpenROAD's RSZ-0064), a delay cell is put ahead of it, if its net is open to the repair and the endpoint has 1.0 ns of setup slack at the slow corner. With a buffer behind each far leaf this took 15 scan inputs of new flip-flops, and with the copies of the leaf drivers it takes none. The hold stage's slew, load and fanout repair uses only buffers of drive 8 and up. A reset net of release 1.1 that lost a flip-flop is routed again, and its new antenna diodes took one core reset net over the fanout limit. That net spans the die, and the small buffer that the repair first chose took the core reset's recovery paths from +0.347 to -0.046 ns in the flow's timing. It writes the repaired cells to ``reports/6_4_hold.repairs.txt`` and stops when extracted fast hold is under 0.05 ns. The top's own final stage then fills, extracts every corner and writes the database, DEF, netlist and parasitics, and the GDS and views are written as for release 1.1. Rerun from the same start at one thread count, the stages give the same bytes.
+Both repairs work on the ECO's nets alone. Before each repair the stage reads the release 1.1 top's final database into a database of its own, and every net of the design that has the same name there and no pin that it lacked there is marked as not to be touched, since a net that has only lost loads drives less than before. The nets that the ECO adds and the release 1.1 nets that its new pins load or drive (a flip-flop's Q net that now also drives a new scan input, a clock leaf with new flip-flops) stay open to the repair, and the marks are taken off before the database is written. Each stage lists the open nets (``reports/<stage>.open_nets.txt``), and the first stage lists the cells that its repair added, with the nets on their pins (``reports/6_4_park.repair_cells.txt``). The repair judges nets by placement estimates, and in release 1.2, when it ran on the whole design, it put four buffers on long release 1.1 nets that no ECO pin loads and routed them again, one of them beside ``beat_valid``. The marks hold the repairs only. The detailed router still moves the wires of release 1.1 nets beside the new routes to clear them (105 nets in release 1.4, 26 of them clock nets), since OpenROAD's router has no way to keep other nets' wires, and ``scripts/eco/start_nets.tcl`` lists every release 1.1 net that the ECO changed. The ECO's hold stage (``flow/mirror_drive_eco/hold.tcl``) extracts those routes, repairs slew and hold at both corners to a margin of 0.08 ns, above which every path of release 1.1 lies (its worst fast hold in the flow is +0.101 ns), so only the ECO's paths take buffers, and routes the new nets again. Where the hold repair leaves an endpoint under the margin without inserting a cell (OpenROAD's RSZ-0064), a delay cell is put ahead of it, if its net is open to the repair and the endpoint has 1.0 ns of setup slack at the slow corner. With a buffer behind each far leaf this took 15 scan inputs of new flip-flops, and with the copies of the leaf drivers it takes none. The hold stage's slew, load and fanout repair uses only buffers of drive 8 and up. A reset net of release 1.1 that lost a flip-flop is routed again, and its new antenna diodes took one core reset net over the fanout limit. That net spans the die, and the small buffer that the repair first chose took the core reset's recovery paths from +0.347 to -0.046 ns in the flow's timing. Where the repair takes an input pin of a partition onto a buffer's net, the antenna diode that stands beside that pin moves with it, because the partition's abstract has no antenna values and nothing else protects the pin's new route. It writes the repaired cells to ``reports/6_4_hold.repairs.txt`` and stops when extracted fast hold is under 0.05 ns. The top's own final stage then fills, extracts every corner and writes the database, DEF, netlist and parasitics, and the GDS and views are written as for release 1.1. Rerun from the same start at one thread count, the stages give the same bytes.
 
 Sign-off
 --------

@@ -336,7 +336,7 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x4D440001 (release 1.1), 0x4D440002 (release 1.2)
+     - 0x4D440001 (release 1.1), 0x4D440002 (release 1.2 and later)
      - constant
    * - 0x004
      - CTRL
@@ -445,6 +445,8 @@ Test
 Bits 4 k to 4 k + 3 are the four chains of partition k, bits 16 to 19 the top's core chains, bit 20 the link chain and bit 21 the fabric chain. Chains are stitched in layout, so the RTL ties ``scan_out`` low. In functional use ``scan_en`` and ``test_mode`` are held low.
 
 The testbench run ``channel_park`` checks the register of the release 1.2 design: its reset value and read-back, a parked field against the others, a write during a field, a write at the field-start edge for a flash and for ``CTRL.FIELD_START``, writes during a load and BIST, a core reset during a parked field, and ``ID``. It runs the register test of the run ``registers`` first.
+
+The run ``cal_reset`` ends with four fabric resets around the last ``CAL_DATA`` write of a load, each followed by a refused flash or by every code of the next field, with a last word that a cleared word cannot give. The run ``load_reset`` (``make test-load-reset``) sweeps ``hresetn`` every nanosecond from the ``hclk`` edge that takes that write to 40 ns after its OKAY. The run ``reset_access`` (``make test-reset-spread``) runs on a test build in which the register bridge's asynchronous resets arrive 0 to 400 ps apart and the core's copy of ``hresetn`` 600 ps late. It sweeps ``hresetn`` in 50 ps steps across the core edge that serves a write to each register and a read of four, and checks that each write took effect in full or not at all and that nothing else changed.
 
 Partition ports
 ---------------

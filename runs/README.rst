@@ -216,7 +216,37 @@ Each row is a run that decided something. Setup figures are the worst slack at t
      - 0 router violations; DRC with the density rules and LVS pass
      - 264,910
      - fill, mirror_drive_eco, release_1.4
+   * - Release 1.5 ECO, first complete build (development, 8401c25 before its last fixes)
+     - mirror_drive_eco
+     - crossing mend in the ECO, hold stage
+     - -0.046 (flow, core reset recovery into ``bist_go_reg``)
+     - -0.046
+     - +0.200 / +0.087 (flow)
+     - 0
+     - 0 router violations
+     - 265,100
+     - mirror_drive_eco (G10)
+   * - Release 1.5 ECO, development build of 8401c25
+     - mirror_drive_eco
+     - whole sign-off, own checks
+     - +0.347 (flat), +0.307 (flat, with fill)
+     - 0
+     - +0.135 / +0.032 (flat)
+     - 0
+     - 0 router violations; sign-off passed every check but ``record``, whose endpoint counts were then recorded; strict antenna deck not run
+     - 265,124
+     - mirror_drive_eco, release_1.5
+   * - Release 1.5 run of record (commits 8401c25 to 8f36021)
+     - all three
+     - the ECO with the crossing mend and the diode fix (G12), whole sign-off and release runs
+     - +0.347 (flat), +0.307 (flat, with fill)
+     - 0
+     - +0.135 / +0.032 (flat), +0.147 / +0.048 (with fill)
+     - 0
+     - 0 router violations; release runs of all three and the partition's run pass, DRC with the density rules and LVS; the release top's run without ``--release`` killed for want of memory
+     - 265,124
+     - release_1.5
 
 The first clean run failed sign-off on one SRAM output's load (64.08 fF against 64 fF). The run of 52c68ce gave SIGNOFF PASS, but a fresh build of that commit stopped in the flow, and the builds of 4220941 and 2a6fdd6 stopped at the hold stage's margin and failed on four open nets. The run of record, of ede03e7, gave SIGNOFF PASS on both levels and on their release runs (``signoff_clean``).
 
-The files in ``excerpts/`` come from the release 1.4 run of record, commit 5174573, and give the release 1.1 top's own checks and every level's sign-off, release and hand-off lines. ``excerpts/mirror_drive_eco/`` holds the release 1.4 top's clock, flat timing and port path reports of the same run, ``excerpts/mirror_drive_eco_fill/`` and ``excerpts/mirror_drive_fill/`` the clock and flat timing reports of both tops on the parasitics with the fill, and ``excerpts/density_mirror_drive_eco.txt`` and ``excerpts/density_lane_quad.txt`` the density of every layer and window of the release 1.4 top and of the partition alone. ``excerpts/acf45a4/`` keeps the same files of the release 1.3 run of record, and ``excerpts/0b3e70f/`` those of the release 1.2 run of record. ``scripts/write_excerpts.sh`` wrote all of them from their run's build and saved logs. ``excerpts/0bef97e/`` keeps the files of the release 1.1 run of record, ``excerpts/ede03e7/`` those of release 1.0, whose full build and kit paths were rewritten afterwards by the rule that the script now applies (relative to the checkout, ``build/`` and ``$PDK_ROOT``), and ``excerpts/c48d20b/`` the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images``: the release top's from the release 1.4 run of record, the others from the final layouts' pictures of the release 1.2 run, which later releases share, all without fill, and ``images/fill_east_metal2.png`` from the release 1.4 top's filled GDS.
+``excerpts/8f36021/`` holds the release 1.5 top's clock, flat timing and port path reports from its own checks on the final database, with and without the fill, the density of its filled GDS, and the sign-off lines of the release 1.5 run of record. The other files in ``excerpts/`` come from the release 1.4 run of record, commit 5174573, and give the release 1.1 top's own checks and every level's sign-off, release and hand-off lines. ``excerpts/mirror_drive_eco/`` holds the release 1.4 top's clock, flat timing and port path reports of the same run, ``excerpts/mirror_drive_eco_fill/`` and ``excerpts/mirror_drive_fill/`` the clock and flat timing reports of both tops on the parasitics with the fill, and ``excerpts/density_mirror_drive_eco.txt`` and ``excerpts/density_lane_quad.txt`` the density of every layer and window of the release 1.4 top and of the partition alone. ``excerpts/acf45a4/`` keeps the same files of the release 1.3 run of record, and ``excerpts/0b3e70f/`` those of the release 1.2 run of record. ``scripts/write_excerpts.sh`` wrote all of them from their run's build and saved logs. ``excerpts/0bef97e/`` keeps the files of the release 1.1 run of record, ``excerpts/ede03e7/`` those of release 1.0, whose full build and kit paths were rewritten afterwards by the rule that the script now applies (relative to the checkout, ``build/`` and ``$PDK_ROOT``), and ``excerpts/c48d20b/`` the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images``: the release top's from the release 1.5 run of record, the others from the final layouts' pictures of the release 1.2 run, which later releases share, all without fill, and ``images/fill_east_metal2.png`` from the release 1.4 top's filled GDS.

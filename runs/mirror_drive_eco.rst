@@ -220,6 +220,59 @@ The new flip-flops of nine far or full release 1.1 leaves hang on copies of thei
      - 4.529 ns, 0.333 ns
      - 4.533 ns, 0.336 ns
 
+Release 1.5
+-----------
+
+Release 1.5 adds to the same ECO the mend of the crossings whose registers the other domain's reset cleared while they could still be read (``doc/eco.rst``, section Crossing registers and resets). The start is again the release 1.1 top's final database (MD5 7ec24ee9). The figures below come from the development build of commit 8f36021, on copies of the partition and release 1.1 top built from an empty ``build/`` at 191fed2, whose inputs for those two levels are the same. Its ECO databases equal the run of record's byte for byte (``6_final.odb`` MD5 be6857e0, ``6_fill.odb`` bb9a1c99).
+
+Synthesis of the patched RTL gives 6,628 cells against 6,599 for the channel park RTL, with 318 flip-flops whose reset pin is tied (256 FIFO storage bits, 33 held index, write flag and write data bits, 29 held read data bits) and one more synchronizer flip-flop. The ECO stage read those 318 names from that synthesis and found each in the start, the FIFO's words by their release 1.1 names ``storage[32 w + b]``::
+
+   ECO: 318 flops with a tied reset in the synthesis of the patched RTL
+   ECO: 280 reset pins behind 11 reset buffers with a tied input
+   ECO: 38 reset pins on tie cells of their own, 16 tie cells in all
+
+The new stage ``u_control.u_register_bridge.u_request_sync.stage[1]_reg`` was stitched after ``request_synced_reg`` in a core chain, which took the core chains from 414, 413, 413 and 413 to 414, 414, 413 and 413 flip-flops. The first stage routed 720 nets with no router or antenna violation and 17 antenna diodes. The hold stage added nine delay cells and two fanout buffers, one of them on ``net5474`` as in release 1.4, and ended with fast hold at +0.087 ns.
+
+The first complete build of the change had its hold stage's repair split ``net3632``, a core reset net of release 1.1 that had lost ``held_rdata[26]_reg`` and, routed again, taken three antenna diodes, which put it at a fanout of 9 against 8. The repair chose a ``buf_2`` for five loads spread over 1,100 um (1.36 ns of slew at the slow corner), and the flow's setup fell from +0.347 ns after the first stage to -0.046 ns on the core reset's recovery path into ``bist_go_reg``. Holding the release 1.1 nets that only lost loads did not keep that net out of the repair, because its new diodes are new pins. With the hold stage's repair kept to buffers of drive 8 and up, the setup stays at +0.347 ns.
+
+That repair also took ``u_quad0/rst_n`` onto the new buffer's net, ``net7490``, and left ``partition_diode_123``, which the top placed beside that pin, on ``net3632``. The pin's new route runs about 900 um on Metal4, and the own strict antenna check on the GDS gave the gate behind it a ratio of 941.2 against 200 (``Ant.b`` from Metal4, 922.9 of it on Metal4). ``check_antennas`` passed the route and so does the sign-off command, since the partition's abstract has no antenna values. The hold stage now moves such a diode onto the pin's new net (``ECO: partition_diode_123 moved with u_quad0/rst_n to net7490``), and the strict check then leaves no failing gate and the four standing ones of release 1.4 (worst 209.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (development build)
+     - Release 1.4
+     - Release 1.5
+   * - cells added, sign-off count (diodes and fill left out)
+     - 378
+     - 396, against the budget of 477
+   * - nets rerouted, sign-off count
+     - -
+     - 851
+   * - flat setup, ``func``, slow, without and with the fill
+     - +0.193 ns, +0.149 ns
+     - +0.347 ns, +0.307 ns
+   * - flat hold, fast and slow
+     - +0.032 ns, +0.135 ns
+     - +0.032 ns, +0.135 ns
+   * - hold on the ``lk_*`` and ``cd_*`` paths, fast
+     - +0.079 ns
+     - +0.077 ns
+   * - core insertion and skew, slow, own clock report
+     - 4.629 ns, 0.323 ns
+     - 4.640 ns, 0.324 ns
+   * - the top's own leaves, slow
+     - 0.226 ns
+     - 0.235 ns
+   * - sign-off setup and hold slack
+     - +0.265 ns, +0.074 ns
+     - +0.396 ns, +0.076 ns
+   * - power, clock trees, static drop
+     - 13.57 mW, 4.31 mW, 0.106%
+     - 13.58 mW, 4.32 mW, 0.106%
+
+The worst flat setup path of release 1.4, the core reset's recovery path into ``held_rdata[15]_reg``, is gone, since that register has no reset. ``scripts/eco/start_nets.tcl`` on the run of record's databases finds 12,991 release 1.1 nets as they were, 336 with new or changed pins (the reset nets that lost flip-flops among them) and 118 whose pins did not change but whose wires the router moved, 25 of them clock nets (105 and 26 in release 1.4). Every group of core registers arrives later than in release 1.4 at the slow corner: each partition instance by 0.010 to 0.035 ns at its latest (``u_quad1`` from 4.629 to 4.640 ns, ``u_quad0`` from 4.554 to 4.589 ns) and the top's own registers by 0.010 to 0.018 ns. The cause was not traced.
+
 What was run and what was not
 -----------------------------
 
