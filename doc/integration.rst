@@ -116,7 +116,7 @@ Release 1.4 draws the metal fill of both levels and both tops with the project's
 Release 1.5
 -----------
 
-Release 1.5 changes the release top's function in one respect: the registers that one clock domain reads from another are no longer cleared by the other domain's reset (``doc/eco.rst``, section Crossing registers and resets). A fabric reset that falls at the end of a calibration load now either aborts the load or completes it with every word as written, and a register write that it cuts takes effect in full or not at all (interface specification, Clocks and resets). The register request crosses through one more core stage, so a register access may take one more wait state, at most 8 outside the first cycles after ``hresetn``. ``ID`` still reads 0x4D440002, so software cannot tell release 1.5 from releases 1.2 to 1.4 by it. The partition and the release 1.1 top are unchanged.
+Release 1.5 changes the release top's function in one respect: the registers that one clock domain reads from another are no longer cleared by the other domain's reset (``doc/eco.rst``, section Crossing registers and resets). A fabric reset that falls at the end of a calibration load now either aborts the load or completes it with every word as written, and a register write that it cuts takes effect in full or not at all (interface specification, Clocks and resets). The register request crosses through one more core stage, so a register access may take one more wait state. The interface specification's AHB-Lite slave section gives the bound. ``ID`` still reads 0x4D440002, so software cannot tell release 1.5 from releases 1.2 to 1.4 by it. The partition and the release 1.1 top are unchanged.
 
 .. list-table::
    :header-rows: 1

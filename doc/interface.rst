@@ -43,7 +43,7 @@ Each domain has an active-low reset port that is asserted asynchronously and rel
      - Link: both halves become free, the frame being received is dropped and later words are discarded until the next frame strobe. Credits restart as described under Credits. Fabric: register accesses get an ERROR response from the assertion until the core domain has left reset.
    * - ``ts_rst_n``
      - The receiver is reset, its outstanding-credit count included. The rasterizer must clear its own credit count on the same reset.
-     - Core: both halves become free and a running field is aborted at once (the codes already in the lane pipelines still reach the DAC ports). A field whose last read is made before the core's copy of the link reset asserts is complete and is counted. An earlier one sets ``ERROR.FIELD_ABORT``, is not counted in ``FIELD_COUNT`` and does not set ``IRQ_STATUS.FIELD_DONE``.
+     - Core: both halves become free and a running field is aborted at once (the codes already in the lane pipelines still reach the DAC ports). A field whose last read is made before the core's copy of the link reset asserts is complete and is counted. An earlier one sets ``ERROR.FIELD_ABORT``, is not counted in ``FIELD_COUNT`` and does not set ``IRQ_STATUS.FIELD_DONE``. A start request decided within three ``core_clk`` edges after ``ts_rst_n`` falls may be refused with NO_FIELD or start a field that is aborted at once, whatever the halves hold.
    * - ``hresetn``
      - The AHB-Lite slave is reset. ``hreadyout`` is high and ``hresp`` is OKAY while it is low.
      - Core: a calibration load in progress is aborted, its half-assembled word and the calibration FIFO are cleared, and its partition stays not valid. A running field or BIST is not disturbed. Registers in the core domain keep their values. A register write that the reset cuts takes effect in full or not at all. A load whose last word has entered the FIFO when the reset falls either completes with every word as written or is aborted. Release 1.1 to 1.4 do not ensure these two.
@@ -254,7 +254,7 @@ Channel park
 
 The release 1.2 design has a ``CHANNEL_PARK`` register, which holds one DAC channel's mirrors flat while that channel or its load path is diagnosed, without a reload of the calibration. Bit L is for DAC channel L. While a field runs with bit L set, every code on ``dac<L>_code`` is 2048, the code that a park flag pair of 11 gives. The strobes on ``dac<L>_load``, the timing of the codes and the other channels' codes are unchanged. After a parked field ``dac<L>_code`` keeps 2048 until the next code or a core reset. The release 1.1 design has no such register. Its offset reads 0 there and ignores writes. Software tells the two designs apart by ``ID``.
 
-``CHANNEL_PARK`` is copied when a field starts, as the weight registers are, so a write during a field applies from the next field on. The copy is taken at edge F + 4 for a field started by a flash, from the value that the register held after edge F + 3. A register write takes effect in the core domain at one ``core_clk`` edge while its AHB transfer waits, and a refused flash is counted in ``FLASH_ERRORS`` at edge F + 3, and its ``ERROR`` bit and ``IRQ_STATUS.ERROR`` are set at the same edge. With the slave idle, that edge is the third ``core_clk`` edge after the ``hclk`` edge that follows the one that takes the address phase, or one edge later where that ``hclk`` edge falls in the setup window of the core domain's synchronizer. So a ``CHANNEL_PARK`` write that takes effect at edge F + 3 or earlier applies to the field that the flash starts, and one that takes effect at edge F + 4 or later applies from the next field. For a field started by ``CTRL.FIELD_START``, the copy is taken two ``core_clk`` edges after the edge at which the ``CTRL`` write takes effect. A ``CHANNEL_PARK`` write whose response has ended before the address phase of the ``CTRL`` write applies to that field, and one whose address phase comes after the ``CTRL`` write's response applies from the next field. Writes during a calibration load or BIST only change the register.
+``CHANNEL_PARK`` is copied when a field starts, as the weight registers are, so a write during a field applies from the next field on. The copy is taken at edge F + 4 for a field started by a flash, from the value that the register held after edge F + 3. A register write takes effect in the core domain at one ``core_clk`` edge while its AHB transfer waits, and a refused flash is counted in ``FLASH_ERRORS`` at edge F + 3, and its ``ERROR`` bit and ``IRQ_STATUS.ERROR`` are set at the same edge. With the slave idle, that edge is the fourth ``core_clk`` edge after the ``hclk`` edge that follows the one that takes the address phase, or one edge later where that ``hclk`` edge falls in the setup window of the core domain's synchronizer. So a ``CHANNEL_PARK`` write that takes effect at edge F + 3 or earlier applies to the field that the flash starts, and one that takes effect at edge F + 4 or later applies from the next field. For a field started by ``CTRL.FIELD_START``, the copy is taken two ``core_clk`` edges after the edge at which the ``CTRL`` write takes effect. A ``CHANNEL_PARK`` write whose response has ended before the address phase of the ``CTRL`` write applies to that field, and one whose address phase comes after the ``CTRL`` write's response applies from the next field. Writes during a calibration load or BIST only change the register.
 
 A core reset clears both ``CHANNEL_PARK`` and its copy. Every ``dac<L>_code`` then reads 0, as it does in release 1.1, from the fall of ``core_rst_n`` until the first code of the next field, a parked channel included, so a channel that must stay flat through a core reset cannot rely on the park. A field that the core reset ends sends no more codes, and the next field uses the register as written after the reset.
 
@@ -318,7 +318,7 @@ AHB-Lite slave
 
 The slave follows AMBA 3 AHB-Lite. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. Only 32-bit transfers to word-aligned addresses are supported. Any other size or alignment gets a two-cycle ERROR response. ``hburst``, ``hprot`` and ``hmastlock`` are ignored, so bursts are handled as single transfers. Unmapped addresses read 0 and ignore writes with an OKAY response.
 
-The registers lie in the core domain. A read or write of a register other than ``CAL_DATA`` inserts wait states while it crosses, at most 8 outside the first cycles after ``hresetn``. While the core domain is in reset, as the table under Clocks and resets defines it for this port, every transfer gets an ERROR response, whatever its address, and a register access that is waiting when the core reset asserts ends with an ERROR response.
+The registers lie in the core domain. A read or write of a register other than ``CAL_DATA`` inserts wait states while it crosses, at most 8 while each clock is within 5% of its period, outside the first cycles after ``hresetn``. While the core domain is in reset, as the table under Clocks and resets defines it for this port, every transfer gets an ERROR response, whatever its address, and a register access that is waiting when the core reset asserts ends with an ERROR response.
 
 A ``CAL_DATA`` write that arrives while the fabric's copy of the core reset shows the reset gets ERROR like any other transfer, ending two edges after its address phase. Otherwise it is taken at the ``hclk`` edge that ends its address phase when the FIFO has room, or else at the first edge at which room appears while it waits. Its word enters the FIFO one edge after the edge that took it. An OKAY response ends one cycle after that, so a write with room has one wait state. The response is ERROR, and the word is discarded, when ``core_rst_n`` fell before the edge that took the write. That ERROR takes its usual two cycles, of which the first is the cycle in which OKAY would have ended. A write that is still waiting for room when the copy shows the reset is never taken, and its two-cycle ERROR starts in the next cycle. This holds whenever ``core_rst_n`` falls, before or during the wait, and also in the two cycles before its copy in the fabric domain shows the reset. A core reset that falls after the edge that took the write ends the load like any core reset, and the write ends OKAY. As for the reset table, a fall within the synchronizer's setup window of that edge may count as falling after it. ``irq`` is driven from a register clocked by ``hclk``. It is low while the fabric is in reset.
 

@@ -6,7 +6,7 @@ The mirror-drive chip loads one 128 x 128 tile of a DUV mask writer's spatial li
 
 ## Releases
 
-Release 1.5 is commit 8f36021. Its top, `mirror_drive_eco`, keeps the registers that one clock domain reads from another out of the other domain's reset: the calibration FIFO's words, and the register bridge's held index, write flag, write data and read data. A fabric reset at the end of a calibration load could make the load's last word read as 0 and still set `CAL_VALID`, and one that fell as the core served a register write could decode it as another register. Now a load cut by a fabric reset completes with every word as written or is aborted, and a register write that it cuts takes effect in full or not at all (interface specification, Clocks and resets). The register request crosses through three stages, so that the request toggle that the reset pulls back cannot replay the last access, and a register access takes at most 8 wait states, one more than before in some clock phases. The change is part of the ECO on the release 1.1 top's final database (`doc/eco.rst`, section Crossing registers and resets): one flip-flop and 16 tie cells more, 396 cells added in all, and a partition input's antenna diode that now follows the input onto a repair buffer's net. New tests sweep `hresetn` across a load's last word (`make test-load-reset`) and, on a test build with the register bridge's resets spread over 400 ps, across the core edge that serves each register access (`make test-reset-spread`). Both fail on the release 1.4 RTL. `ID` still reads 0x4D440002. The figures below come from the release's run of record (`runs/release_1.5.rst`).
+Release 1.5 is commit 8f36021. Its top, `mirror_drive_eco`, keeps the registers that one clock domain reads from another out of the other domain's reset: the calibration FIFO's words, and the register bridge's held index, write flag, write data and read data. A fabric reset at the end of a calibration load could make the load's last word read as 0 and still set `CAL_VALID`, and one that fell as the core served a register write could decode it as another register. Now a load cut by a fabric reset completes with every word as written or is aborted, and a register write that it cuts takes effect in full or not at all (interface specification, Clocks and resets). The register request crosses through three stages, so that the request toggle that the reset pulls back cannot replay the last access, and a register access may take one more wait state than before in some clock phases (interface specification, AHB-Lite slave). The change is part of the ECO on the release 1.1 top's final database (`doc/eco.rst`, section Crossing registers and resets): one flip-flop and 16 tie cells more, 396 cells added in all, and a partition input's antenna diode that now follows the input onto a repair buffer's net. New tests sweep `hresetn` across a load's last word (`make test-load-reset`) and, on a test build with the register bridge's resets spread over 400 ps, across the core edge that serves each register access (`make test-reset-spread`). Both fail on the release 1.4 RTL. `ID` still reads 0x4D440002. The figures below come from the release's run of record (`runs/release_1.5.rst`).
 
 Release 1.4 is commit 5174573, and its top, `mirror_drive_eco`, is signed off with the kit's density rules: SIGNOFF PASS on all three configurations, and with `--release`, with `signoff/pending` empty. It draws the metal fill with the project's own fill rules, from the kit's metal fill rules (`flow/fill_rules.json`, `doc/fill.rst`): shapes from 3 x 5 down to 1 x 2 um at 0.42 um from drawn metal, which fill the gaps between routes that release 1.3's fill left empty. Global Metal2 rose from 30.48% to 38.99% and Metal3 from 32.80% to 41.05%, and the lowest metal window is 31.45% (`runs/fill.rst`). It also builds the channel park ECO again from the release 1.1 top's final database with its repairs kept to the ECO's own nets, so that no buffer goes onto a release 1.1 net that no ECO pin loads, and the new flip-flops of far or full leaves hang on copies of the leaves' drivers (`doc/eco.rst`, `runs/mirror_drive_eco.rst`). `ID` reads 0x4D440002, as in release 1.2. The release 1.4 top's ECO database differs from release 1.2's (MD5 9e373a2f against f0817af2), and release 1.2's stays buildable from its own commit. The hand-off adds each level's parasitics with the fill as grounded metal. Its run of record was one `make signoff` from an empty `build/` in a fresh clone of that commit, then `signoff run --release` on all three configurations and `make handoff` on the same build (`runs/release_1.4.rst`).
 
@@ -52,7 +52,7 @@ These stand in release 1.5, each with its figure:
 - Flat fast hold is +0.032 ns (+0.048 ns with the fill), inside the partition (`u_quad<k>/g_ram[1]` data inputs), which is the partition's own margin. The sign-off command, reading the partition through its timing view, gives the release top +0.074 ns and the release 1.1 top +0.072 ns.
 - The ECO took flat setup from +0.365 to +0.347 ns (+0.307 ns with the fill). The ECO's repairs leave every release 1.1 net that no ECO pin loads as it was, but OpenROAD's detailed router, routing the new nets, moves the wires of other release 1.1 nets beside them (118 in release 1.5, 25 of them clock nets), and every group of core registers arrives 0.010 to 0.035 ns later than in release 1.4 at the slow corner, for a cause not traced (`runs/mirror_drive_eco.rst`).
 - The reset pins of 318 flip-flops are tied in the ECO, 280 of them behind 11 reset buffers of release 1.1 whose input is now tied, so those buffers drive a constant.
-- The toggle crossings between link and core (half fill and free toggles, the BIST hold handshake) are masked by two-stage copies of the other domain's reset, as in release 1.1. That holds while the reset reaches a toggle's flip-flop no earlier than it reaches the copy's first stage, which the layout was not checked for. The register request and the FIFO's write pointer have a third stage for that case.
+- The toggle crossings between link and core (half fill and free toggles, the BIST hold handshake) are masked by two-stage copies of the other domain's reset, as in release 1.1. That holds while the reset reaches a toggle's flip-flop no earlier than it reaches the copy's first stage, which the layout was not checked for. Where it does not hold, a start request decided as the link reset reaches the core may be refused with NO_FIELD or start a field that is aborted at once, an outcome that the interface specification allows (Clocks and resets, the `ts_rst_n` row). The register request and the FIFO's write pointer have a third stage for that case.
 - `ID` reads 0x4D440002 in releases 1.2 to 1.5, so software cannot tell whether a top has the crossing mend of release 1.5.
 - The nearest free-running leaf of a channel's park flip-flops lies 200 to 600 um away, since the code registers are clocked through the rows' output gates, and a row's park flip-flops can take a leaf of the next row. Their clock arrives with that leaf's flip-flops, by a copy of its driver, and they set the latest arrival of the top's own leaves.
 - The core insertion is 4.640 ns (4.653 ns with the fill), 0.46 ns under its limit, because the lower-power tree of release 1.1 uses smaller buffers (`runs/mirror_drive_clock_power.rst`).
