@@ -190,7 +190,7 @@ def main():
     state = f"dirty: {', '.join(changed)}" if changed else "clean"
     date = datetime.now(timezone.utc).isoformat(timespec="seconds")
     with open(staging / "MANIFEST.txt", "w") as handle:
-        handle.write(f"Hand-off of {TOP} (release 1.1 in {TOP_FOLDERS[0]}/, release 1.2 in {TOP_FOLDERS[1]}/) and {PARTITION}\n\n")
+        handle.write(f"Hand-off of {TOP} (the release 1.1 top in {TOP_FOLDERS[0]}/, the release top, an ECO on it, in {TOP_FOLDERS[1]}/) and {PARTITION}\n\n")
         handle.write(f"date      {date}\n")
         handle.write(f"commit    {commit} ({state})\n")
         handle.write(f"kit       {shown(Path(kit, 'ihp-sg13g2'))}\n")
