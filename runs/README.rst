@@ -249,4 +249,4 @@ Each row is a run that decided something. Setup figures are the worst slack at t
 
 The first clean run failed sign-off on one SRAM output's load (64.08 fF against 64 fF). The run of 52c68ce gave SIGNOFF PASS, but a fresh build of that commit stopped in the flow, and the builds of 4220941 and 2a6fdd6 stopped at the hold stage's margin and failed on four open nets. The run of record, of ede03e7, gave SIGNOFF PASS on both levels and on their release runs (``signoff_clean``).
 
-``excerpts/8f36021/`` holds the release 1.5 top's clock, flat timing and port path reports from its own checks on the final database, with and without the fill, the density of its filled GDS, and the sign-off lines of the release 1.5 run of record. The other files in ``excerpts/`` come from the release 1.4 run of record, commit 5174573, and give the release 1.1 top's own checks and every level's sign-off, release and hand-off lines. ``excerpts/mirror_drive_eco/`` holds the release 1.4 top's clock, flat timing and port path reports of the same run, ``excerpts/mirror_drive_eco_fill/`` and ``excerpts/mirror_drive_fill/`` the clock and flat timing reports of both tops on the parasitics with the fill, and ``excerpts/density_mirror_drive_eco.txt`` and ``excerpts/density_lane_quad.txt`` the density of every layer and window of the release 1.4 top and of the partition alone. ``excerpts/acf45a4/`` keeps the same files of the release 1.3 run of record, and ``excerpts/0b3e70f/`` those of the release 1.2 run of record. ``scripts/write_excerpts.sh`` wrote all of them from their run's build and saved logs. ``excerpts/0bef97e/`` keeps the files of the release 1.1 run of record, ``excerpts/ede03e7/`` those of release 1.0, whose full build and kit paths were rewritten afterwards by the rule that the script now applies (relative to the checkout, ``build/`` and ``$PDK_ROOT``), and ``excerpts/c48d20b/`` the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images``: the release top's from the release 1.5 run of record, the others from the final layouts' pictures of the release 1.2 run, which later releases share, all without fill, and ``images/fill_east_metal2.png`` from the release 1.4 top's filled GDS.
+``excerpts/8f36021/`` holds the release 1.5 top's clock, flat timing and port path reports from its own checks on the final database, with and without the fill, the density of its filled GDS, and the sign-off lines of the release 1.5 run of record, among them both tops' runs without ``--release`` and the hand-off manifest, made afterwards on the same build at 4d319cf and 962ad1e. The other files in ``excerpts/`` come from the release 1.4 run of record, commit 5174573, and give the release 1.1 top's own checks and every level's sign-off, release and hand-off lines. ``excerpts/mirror_drive_eco/`` holds the release 1.4 top's clock, flat timing and port path reports of the same run, ``excerpts/mirror_drive_eco_fill/`` and ``excerpts/mirror_drive_fill/`` the clock and flat timing reports of both tops on the parasitics with the fill, and ``excerpts/density_mirror_drive_eco.txt`` and ``excerpts/density_lane_quad.txt`` the density of every layer and window of the release 1.4 top and of the partition alone. ``excerpts/acf45a4/`` keeps the same files of the release 1.3 run of record, and ``excerpts/0b3e70f/`` those of the release 1.2 run of record. ``scripts/write_excerpts.sh`` wrote all of them from their run's build and saved logs. ``excerpts/0bef97e/`` keeps the files of the release 1.1 run of record, ``excerpts/ede03e7/`` those of release 1.0, whose full build and kit paths were rewritten afterwards by the rule that the script now applies (relative to the checkout, ``build/`` and ``$PDK_ROOT``), and ``excerpts/c48d20b/`` the same lines of the first signed-off layouts. The pictures in ``images/`` are written by ``make images``: the release top's from the release 1.5 run of record, the others from the final layouts' pictures of the release 1.2 run, which later releases share, all without fill, and ``images/fill_east_metal2.png`` from the release 1.4 top's filled GDS.

@@ -35,8 +35,17 @@ The run of record is a fresh clone in which every level was built from an empty 
    * - ``make test-load-reset``, ``make test-reset-spread`` and ``make ci``
      - ``.ci/run`` with an empty ``HOME`` in a fresh clone of d19a8bd
      - ``ci: all checks passed`` in 26 minutes 19 seconds, with the machine loaded by the runs above
+   * - ``signoff run`` on ``signoff/mirror_drive_eco.toml``, then on ``signoff/mirror_drive.toml`` (``-j 8``, one after the other)
+     - the same build, from a fresh clone of 4d319cf, whose changes since 8f36021 are in documents only
+     - ``mirror_drive_eco``: SIGNOFF PASS, 32 checks, its DRC with the kit's extra rules (3,227 s), ``record`` within its figures (setup +0.396 ns, hold +0.076 ns, 13.578 mW, 16,188 timed endpoints), 54 minutes. ``mirror_drive``: SIGNOFF PASS, 31 checks, its DRC with the kit's extra rules, 60 minutes (``runs/excerpts/8f36021/signoff_mirror_drive_eco.txt`` and ``signoff_mirror_drive.txt``)
+   * - ``.ci/run`` with an empty ``HOME``
+     - fresh clone of 4d319cf
+     - ``ci: all checks passed`` in 22 minutes, beside the release top's sign-off run above
+   * - ``make handoff`` (``THREADS=8``)
+     - the same build, at 4d319cf and again at 962ad1e, whose only change is the manifest's heading
+     - ``PASS handoff: 55 files, 561.5 MB``, commit 962ad1e (clean). The first run wrote the tops' ``6_views`` stages, which this build had not yet run, and the second ran no stage (``runs/excerpts/8f36021/handoff_manifest.txt``)
 
-The release top's sign-off runs at d19a8bd, on the database of 8401c25, were stopped once the own checks had found G12, before their DRC ended. At 8f36021 the release top's run without ``--release`` was killed by the kernel for want of memory after 1,000 seconds (every check it had ended passed), with both of the release top's runs, the release 1.1 top's run and the own checks side by side on 47 GB. It was not repeated. The development build's run of 8401c25 without ``--release`` passed every check but ``record``, whose endpoint counts were then recorded, and its database differs from the final one only by the antenna diode of G12.
+The release top's sign-off runs at d19a8bd, on the database of 8401c25, were stopped once the own checks had found G12, before their DRC ended. At 8f36021 the release top's run without ``--release`` was killed by the kernel for want of memory after 1,000 seconds (every check it had ended passed), with both of the release top's runs, the release 1.1 top's run and the own checks side by side on 47 GB. Both tops' runs without ``--release`` were made again afterwards, one at a time on the same build, and passed (the last rows of the table). The development build's run of 8401c25 without ``--release`` passed every check but ``record``, whose endpoint counts were then recorded, and its database differs from the final one only by the antenna diode of G12.
 
 Own checks of the release top
 -----------------------------
@@ -114,4 +123,4 @@ Tests of the change
 What was not run
 ----------------
 
-``make handoff`` was not run for this release, so the hand-off views of the release top were not written or listed. The release top's sign-off without ``--release``, and so its DRC with the kit's extra rules, did not complete on the final database (see above). No timed gate-level simulation of the layout was run for the crossings.
+No timed gate-level simulation of the layout was run for the crossings.
